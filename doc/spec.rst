@@ -1,0 +1,338 @@
+.. ============================================================================
+.. spec.rst : RIM block specification and implementation plan
+.. ============================================================================
+
+=============================================
+RIM Slow-Time Interference Mitigator
+=============================================
+
+1 Design
+========
+
+RIM sits between the radar-cube DMA and detection in a 77 GHz corner-radar SoC.
+For each range bin it takes 256 chirps of four receive channels, forms their
+4x4 spatial covariance, finds the dominant eigenvector by eight power
+iterations with block-floating normalization, and projects that eigenvector
+out of every chirp when its share of the trace passes a programmed threshold.
+It then runs a 256-point radix-2 Doppler FFT on each channel and streams the
+spectrum out with per-channel block exponents and the cancel flag.
+
+The block is one flat level (top module ``rim``) in IHP SG13G2, with eight
+SRAM macros. The datapath runs on ``clk_dsp`` at 120 MHz. The AHB-Lite
+register file runs on ``hclk`` at 100 MHz, asynchronous to ``clk_dsp``.
+
+The sustained rate is one bin every 4,400 ``clk_dsp`` cycles. The latency from
+a bin's last input beat to its first output beat is the constant given in
+section 4.3.
+
+1.1 Units
+---------
+
+The units and their main resources are listed below.
+
+============================  ==========================================================  =============================
+Unit                          Function                                                    Main resources
+============================  ==========================================================  =============================
+Ingress                       AXI4-Stream input, bin framing and admission, SEC-DED       2 encoders
+                              encode, chirp buffer write
+Covariance accumulator        16 real accumulators of R over 256 chirps                   4 real 14x14 multipliers
+Power-iteration engine        normalization of R, start vector, 8 iterations,             1 complex 16x16 multiplier
+                              Rayleigh quotient, threshold decision, reciprocal
+Projection                    chirp buffer read, SEC-DED decode and correction,           P complex multipliers (P = 2)
+                              projection or bypass, FFT slot write
+FFT engine                    in-place radix-2 DIF, one butterfly a cycle,                1 complex 16x16 multiplier
+                              per-channel block floating point, twiddle table
+Egress                        spectrum read, AXI4-Stream output, TUSER                    4 read ports
+Register file and crossing    AHB-Lite slave, status, interrupt, clock-domain crossing    handshake of two levels
+Memory BIST                   March C- on all eight macros through their BIST ports       1 controller
+Bin sequencer                 fixed schedule of each bin, interlocks, clock gate enables  counters
+============================  ==========================================================  =============================
+
+P is the number of projection complex multipliers, a parameter of 2 or 3.
+It is set from the first synthesis (section 9).
+
+2 Arithmetic
+============
+
+All quantities are two's complement integers. ``a >>> s`` is an arithmetic
+shift right by s bits, which rounds toward minus infinity. ``sat16(a)`` limits
+a to the range -32768 to 32767. Complex operations act on the real and
+imaginary parts separately unless stated. The reference model implements
+exactly these formulas, and the RTL matches it bit for bit.
+
+2.1 Input samples
+-----------------
+
+Each input beat carries one chirp. Channel c (0 to 3) of chirp n (0 to 255)
+is x\ :sub:`c`\ [n] = I + jQ, with I and Q 14-bit signed.
+
+2.2 Chirp buffer code
+---------------------
+
+Each chirp is stored as two 64-bit words, which hold channels 0 and 1
+(word 2n) and channels 2 and 3 (word 2n+1). A word carries 56 data bits, a
+(63,56) extended Hamming code shortened from (64,57), and one unused bit.
+
+==========  ==========================================================
+Word bits   Contents
+==========  ==========================================================
+27:0        first channel, I in bits 27:14, Q in bits 13:0
+55:28       second channel, same layout
+61:56       Hamming check bits c0 to c5
+62          overall parity c6
+63          written as 0, not read
+==========  ==========================================================
+
+Data bit d\ :sub:`i` (word bit i, i = 0 to 55) takes Hamming position
+pos(i), the (i+1)-th integer of 3 or more that is not a power of two, so
+pos(0) = 3 and pos(55) = 62. Check bit c\ :sub:`j` (j = 0 to 5) is the XOR
+of every d\ :sub:`i` whose pos(i) has bit j set. c6 is the XOR of word bits
+61:0, so the XOR of bits 62:0 of a written word is 0.
+
+On a read, the syndrome s has bit j equal to the stored c\ :sub:`j` XOR the
+c\ :sub:`j` recomputed from the read data bits, and p is the XOR of read
+bits 62:0. The outcome is given below.
+
+======  ===========================  ===============================================
+p       s                            Outcome
+======  ===========================  ===============================================
+0       0                            no error
+1       0, 1, 2, 4, 8, 16 or 32      single error in a check bit, data used as read,
+                                     counted as corrected
+1       pos(i) for some i            data bit i inverted, counted as corrected
+1       63                           uncorrectable, counted as a double error
+0       not 0                        uncorrectable, counted as a double error
+======  ===========================  ===============================================
+
+An uncorrectable word passes both samples to the projection as read, and
+counts as a double error (revision A). Revision B zeroes both samples of such
+a word instead (section 10).
+
+2.3 Covariance
+--------------
+
+For every chirp the accumulator adds, for each channel i and each pair
+i < j,
+
+- D\ :sub:`i` += I\ :sub:`i`\ :sup:`2` + Q\ :sub:`i`\ :sup:`2`
+- C\ :sub:`ij` += I\ :sub:`i` I\ :sub:`j` + Q\ :sub:`i` Q\ :sub:`j`
+- S\ :sub:`ij` += Q\ :sub:`i` I\ :sub:`j` - I\ :sub:`i` Q\ :sub:`j`
+
+which are the diagonal, real and imaginary parts of R = sum of x x\ :sup:`H`.
+The 16 accumulators are 37 bits wide and cleared at the first chirp of a bin.
+Both channels at -8192-j8192 for 256 chirps give C = 2\ :sup:`35`, which
+needs 37 bits with the sign.
+
+2.4 Normalized matrix
+---------------------
+
+The block exponent e is the smallest value from 0 to 22 for which all 16
+accumulators shifted by ``>>> e`` lie within -16384 to 16383. The normalized
+matrix A has
+
+- A\ :sub:`ii` = D\ :sub:`i` >>> e
+- A\ :sub:`ij` = (C\ :sub:`ij` >>> e) + j(S\ :sub:`ij` >>> e) for i < j
+- A\ :sub:`ji` = (C\ :sub:`ij` >>> e) - j(S\ :sub:`ij` >>> e)
+
+The shift comes before the conjugate, so A stays exactly Hermitian.
+
+2.5 Vector normalization
+------------------------
+
+norm(u) scales a vector of four complex values so that its largest part uses
+the full 16-bit range. Let L be the smallest width b for which all eight
+parts lie within -2\ :sup:`b-1` to 2\ :sup:`b-1` - 1. If every part is 0,
+norm(u) is 0. Otherwise s = L - 16, and each part becomes ``part >>> s`` for
+s of 0 or more, or ``part << -s`` for negative s. A nonzero result has a
+part of magnitude at least 2\ :sup:`14`.
+
+2.6 Power iteration and decision
+--------------------------------
+
+The start vector is column k of A, where A\ :sub:`kk` is the largest diagonal
+entry (the lowest k on a tie), so v\ :sub:`0` = norm(A\ :sub:`0k`,
+A\ :sub:`1k`, A\ :sub:`2k`, A\ :sub:`3k`). This column cannot be orthogonal
+to an eigenvector that holds most of the trace, which a fixed start vector
+can be.
+
+For t = 1 to 8, u\ :sub:`t` = A v\ :sub:`t-1` in exact integer arithmetic,
+and v\ :sub:`t` = norm(u\ :sub:`t`). The eigenvector estimate is
+v = v\ :sub:`8`.
+
+The decision uses the Rayleigh quotient of v\ :sub:`7`, whose product
+u\ :sub:`8` the last iteration already forms:
+
+- num = Re(sum over i of conj(v\ :sub:`7,i`) u\ :sub:`8,i`)
+- N\ :sub:`7` = sum over i of \|v\ :sub:`7,i`\|\ :sup:`2`
+- tr = sum over i of A\ :sub:`ii`
+
+The bin is cancelled when CANCEL_EN is 1, num > 0 and
+num x 2\ :sup:`16` > THRESHOLD x N\ :sub:`7` x tr, all exact. THRESHOLD is
+the unsigned 16-bit share of the trace in units of 2\ :sup:`-16`.
+
+2.7 Projection
+--------------
+
+With N\ :sub:`8` = sum of \|v\ :sub:`i`\|\ :sup:`2`, the reciprocal is
+G = floor(2\ :sup:`46` / N\ :sub:`8`) (0 when N\ :sub:`8` is 0), and the
+projection vector is w\ :sub:`i` = sat16((v\ :sub:`i` G) >>> 17) for each
+part. Since N\ :sub:`8` is at least 2\ :sup:`28`, G fits in 19 bits.
+
+For each chirp of a cancelled bin, with x\ :sub:`i` the decoded samples,
+
+- p = sum over i of conj(w\ :sub:`i`) x\ :sub:`i`
+- t = sat16(p >>> 15)
+- y\ :sub:`i` = sat16(x\ :sub:`i` - ((v\ :sub:`i` t) >>> 14))
+
+For a bin that is not cancelled, y\ :sub:`i` = x\ :sub:`i`, sign-extended
+to 16 bits, with the same latency.
+
+2.8 FFT
+-------
+
+Each channel's 256 values y[n] are transformed in place by an 8-stage
+radix-2 decimation-in-frequency FFT. Stage s (0 to 7) has span
+h = 128 >> s, and its butterfly b (0 to 127) takes points a and a + h, where
+a is b with a 0 bit inserted at bit position 7 - s. The twiddle index is
+k = (a mod h) << s.
+
+Before each stage, every value of the channel is shifted by its block shift
+sh, chosen from the channel's values at the stage's input:
+
+- sh = 2 if any part lies outside -16384 to 16383
+- sh = 1 if any part lies outside -8192 to 8191
+- sh = 0 otherwise
+
+With inputs A and B after the shift, the butterfly gives
+
+- A' = sat16(A + B)
+- B' = sat16(((A - B) W) >>> 14), with the complex product exact
+
+The twiddle W\ :sub:`k` has real part floor(16384 cos(2 pi k/256) + 0.5)
+and imaginary part floor(-16384 sin(2 pi k/256) + 0.5). The channel's block
+exponent E is the sum of its eight shifts, at most 15. Output bin k of the
+channel is the value at point bitrev8(k), and approximates 2\ :sup:`-E` times
+the DFT of y at Doppler bin k.
+
+3 Memories
+==========
+
+The eight macros and their use are listed below.
+
+=========  ===================================  ===========================================  ===========  ==========
+Instance   Macro                                Contents                                     Writers      Readers
+=========  ===================================  ===========================================  ===========  ==========
+cb0, cb1   RM_IHPSG13_1P_512x64_c2_bm_bist      chirp buffer, one bin each, ping-pong        ingress      projection
+fw0, fw1   RM_IHPSG13_2P_512x32_c2_bm_bist      FFT slot 0, banks 0 and 1                    projection,  FFT
+                                                                                             FFT
+fw2, fw3   RM_IHPSG13_2P_512x32_c2_bm_bist      FFT slot 1, banks 0 and 1                    projection,  FFT
+                                                                                             FFT
+sp0, sp1   RM_IHPSG13_2P_512x32_c2_bm_bist      spectrum, channels 0 and 1 in sp0,           FFT last     egress
+                                                2 and 3 in sp1                               stage
+=========  ===================================  ===========================================  ===========  ==========
+
+Bins alternate between the two chirp buffers and between the two FFT slots,
+so consecutive bins never share either.
+
+3.1 FFT working memory
+----------------------
+
+Point p (0 to 255) of channel c lies in bank p[7] XOR p[6] XOR ... XOR p[0]
+of the bin's slot, at address {c[1:0], p[7:1]}. A word holds I in bits 31:16
+and Q in bits 15:0. The two points of a butterfly differ in one bit, so they
+lie in different banks. In every cycle each bank takes at most one read on
+port A and one write on port B.
+
+The projection writes chirp n to point n of each channel through port B of
+the bank of n, one word a cycle. The FFT runs its 32 passes in the order
+stage 0 of channels 0 to 3, then stage 1 of channels 0 to 3, and so on, with
+one butterfly a cycle. A pass reads a channel's points three passes after its
+previous stage wrote them, so no pass waits for another's writes and no port
+reads an address that the other port writes in that cycle.
+
+3.2 Spectrum buffer
+-------------------
+
+Stage 7 writes point p of channel c to sp0 (channels 0 and 1) or sp1
+(channels 2 and 3) at address {c[0], p}, through both ports, since it
+produces two points a cycle. The egress reads all four channels of one
+Doppler bin in a cycle, through both ports of both macros. Stage 7 of a bin
+starts only when the egress has read the whole previous bin, so the FFT's
+writes and the egress's reads never overlap.
+
+3.3 Macro pins
+--------------
+
+DLY and BM pins are tied high. The BIST_CLK pins take the same clock as CLK.
+Every macro's read data is registered at its pin edge with no logic in
+between, because CLK to DOUT is 6.4 to 6.9 ns at the slow corner. In test
+mode the macro enables (MEN and BIST_MEN) are held low.
+
+4 Schedule
+==========
+
+4.1 Ingress and admission
+-------------------------
+
+The ingress accepts at most one beat in every 8 cycles, which is the
+covariance accumulator's rate. Beats 0 to 254 of a bin are accepted whenever
+that rate allows. Beat 255, the last, is admitted only when all of the
+following hold:
+
+- 4,400 cycles have passed since the previous admitted last beat
+- the FFT engine is idle, or has at most 1,440 cycles of its schedule left
+  and either is already in its last stage or the egress has read the whole
+  previous bin
+- the memory BIST is not running
+
+``s_axis_tready`` is held low until then. The second condition means that a
+bin admitted after a long output stall again has the constant latency of
+section 4.3 (the FFT of the previous bin ends before this bin's projection
+does). At the sustained rate the FFT has 1,240 cycles left when the next last
+beat arrives, so the condition costs no throughput.
+
+4.2 Bin schedule
+----------------
+
+The cycle at which a bin's last beat is transferred is T0. From then the bin
+runs on a fixed schedule, whatever its data and its cancel decision.
+
+======================================================  ================  ==========
+Step                                                    Cycles from T0    Length
+======================================================  ================  ==========
+Covariance of the last chirp and hand-off               0 to 12           12
+Normalization, start vector, 8 iterations of 40         12 to 352         340
+Rayleigh quotient, decision, reciprocal                 352 to 392        40
+Projection, 256 chirps at 4 cycles, pipeline drain      392 to 1,440      1,048
+FFT, 32 passes of 128 butterflies, pipeline drain       1,440 to 5,640    4,200
+Egress read and output register                         5,640 to 5,648    8
+======================================================  ================  ==========
+
+The FFT of a bin starts only when its slot has been written and the engine is
+free, and enters its last stage only when the egress has read the whole
+previous bin. Both hold on schedule unless output backpressure passes the
+limit of section 4.4.
+
+4.3 Latency and throughput
+--------------------------
+
+The latency L is the number of ``clk_dsp`` rising edges from the edge at which
+a bin's last beat is transferred to the first edge at which ``m_axis_tvalid``
+is sampled high for that bin's first output beat. L is exactly 5,648 cycles,
+below the limit of 6,500, for back-to-back and sparse input alike, since the
+schedule starts at the last beat and the covariance keeps pace with the
+input.
+
+Each resource finishes one bin within the 4,400-cycle period. The FFT binds
+at 4,096 butterfly cycles and 4,200 with its pipeline.
+
+4.4 Output backpressure
+-----------------------
+
+At the sustained rate the egress has 3,776 cycles, from the bin's first
+output beat, to read the bin before the next bin's last FFT stage. The output
+keeps the constant latency while ``m_axis_tready`` is low for at most 3,500
+cycles in total during one bin's output. Longer backpressure stalls the FFT
+before its last stage and then the admission of later bins. No data is lost,
+but the latency of the bins that are delayed grows. Bins admitted after the
+stall ends have the constant latency again.
