@@ -152,8 +152,12 @@ part of magnitude at least 2\ :sup:`14`.
 The start vector is column k of A, where A\ :sub:`kk` is the largest diagonal
 entry (the lowest k on a tie), so v\ :sub:`0` = norm(A\ :sub:`0k`,
 A\ :sub:`1k`, A\ :sub:`2k`, A\ :sub:`3k`). This column cannot be orthogonal
-to an eigenvector that holds most of the trace, which a fixed start vector
-can be.
+to an eigenvector that holds more than three quarters of the trace, which a
+fixed start vector can be. Below that share the start column can be
+orthogonal to the dominant eigenvector, so thresholds under 0xC000 can miss
+an interferer (channel 0 at +-5000 alternating with channels 1 to 3 at 4000
+holds 0.658 of the trace in its dominant eigenvector, and the iteration finds
+only 0.342).
 
 For t = 1 to 8, u\ :sub:`t` = A v\ :sub:`t-1` in exact integer arithmetic,
 and v\ :sub:`t` = norm(u\ :sub:`t`). The eigenvector estimate is
@@ -168,7 +172,8 @@ u\ :sub:`8` the last iteration already forms:
 
 The bin is cancelled when CANCEL_EN is 1, num > 0 and
 num x 2\ :sup:`16` > THRESHOLD x N\ :sub:`7` x tr, all exact. THRESHOLD is
-the unsigned 16-bit share of the trace in units of 2\ :sup:`-16`.
+the unsigned 16-bit share of the trace in units of 2\ :sup:`-16`. The two
+sides of the comparison need 66 and 65 bits.
 
 2.7 Projection
 --------------
@@ -176,7 +181,11 @@ the unsigned 16-bit share of the trace in units of 2\ :sup:`-16`.
 With N\ :sub:`8` = sum of \|v\ :sub:`i`\|\ :sup:`2`, the reciprocal is
 G = floor(2\ :sup:`46` / N\ :sub:`8`) (0 when N\ :sub:`8` is 0), and the
 projection vector is w\ :sub:`i` = sat16((v\ :sub:`i` G) >>> 17) for each
-part. Since N\ :sub:`8` is at least 2\ :sup:`28`, G fits in 19 bits.
+part. Since N\ :sub:`8` is at least 2\ :sup:`28`, G is at most 2\ :sup:`18`
+and fits in 19 unsigned bits. Only w saturates in practice, at
+v = (16384, 0, 0, 0). The bounds of section 2 keep every other ``sat16`` of
+sections 2.7 and 2.8 from acting (\|t\| is at most 23,170, \|y\| at most
+31,362), so the RTL may leave those out.
 
 For each chirp of a cancelled bin, with x\ :sub:`i` the decoded samples,
 
@@ -210,7 +219,9 @@ With inputs A and B after the shift, the butterfly gives
 
 The twiddle W\ :sub:`k` has real part floor(16384 cos(2 pi k/256) + 0.5)
 and imaginary part floor(-16384 sin(2 pi k/256) + 0.5). The channel's block
-exponent E is the sum of its eight shifts, at most 15. Output bin k of the
+exponent E is the sum of its eight shifts. E is at most 15, because the
+twiddles of stage 6 are exactly 1 and -j, so the shift before stage 7 is at
+most 1. Output bin k of the
 channel is the value at point bitrev8(k), and approximates 2\ :sup:`-E` times
 the DFT of y at Doppler bin k.
 
@@ -336,3 +347,78 @@ cycles in total during one bin's output. Longer backpressure stalls the FFT
 before its last stage and then the admission of later bins. No data is lost,
 but the latency of the bins that are delayed grows. Bins admitted after the
 stall ends have the constant latency again.
+
+5 Clocks, resets and modes
+==========================
+
+The two clocks are listed below.
+
+=========  =================  ===============  ==================================================
+Clock      Period in func     Period in shift  Domain contents
+=========  =================  ===============  ==================================================
+clk_dsp    8.333 ns           40 ns            datapath, memories, sequencer, BIST, clk_dsp half
+                                               of the crossing
+hclk       10 ns              40 ns            AHB-Lite register file, interrupt, hclk half of
+                                               the crossing
+=========  =================  ===============  ==================================================
+
+The clocks are asynchronous. Every signal that crosses between them goes
+through a two-flop synchronizer, or is a word held stable under a
+synchronized request or acknowledge (interface specification, section 4.1).
+Each crossing is bounded in the constraints by ``set_max_delay
+-ignore_clock_latency`` of one destination period, with ``set_false_path
+-hold``.
+
+``rst_dsp_n`` is asserted asynchronously and released through a two-flop
+synchronizer on clk_dsp. ``hresetn`` resets the hclk logic directly, since
+the AHB-Lite fabric releases it synchronously to hclk. A local synchronizer
+would hold the register file in reset for two more edges and lose an access
+in the first cycle after reset. Its recovery and removal are timed from the
+port with the AHB-Lite budget of 5.0 ns. What each reset alone does, and the
+minimum lengths, are given in the interface specification, section 5.
+
+The sign-off modes are ``func`` (``scan_en`` 0, ``test_mode`` 0) and
+``shift`` (``scan_en`` 1, ``test_mode`` 1, both clocks at 40 ns).
+
+5.1 Clock gating
+----------------
+
+The datapath registers of each unit sit behind a clock gate
+(``sg13g2_slgcp_1`` in a wrapper, test enable on ``scan_en``). Each unit
+opens its gate from its start until its last datapath update. The
+sequencer, the ingress control and admission timer, both halves of the
+crossing, the reset synchronizer, the register file and the BIST controller
+run on the free-running clocks, so a configuration write, the admission
+timer and a BIST run never wait on a closed gate.
+
+6 Test
+======
+
+Every flip-flop is a scan flip-flop, in 8 chains balanced by length and
+stitched by location after global placement. Chains 0 to 6 are clocked by
+clk_dsp and chain 7 by hclk. No chain ends on the first stage of a
+synchronizer. A lockup latch is inserted where a chain changes clock. In
+test mode the reset synchronizer is bypassed and the macro enables are held
+low.
+
+The memory BIST runs March C- on all eight macros at once through their BIST
+ports (interface specification, section 6). It starts only when the datapath
+is idle.
+
+7 Revision B
+============
+
+Revision A passes both samples of an uncorrectable chirp-buffer word to the
+projection and counts the word. Revision B zeroes both samples before the
+projection multipliers, so that a corrupted pair cannot smear across the
+spectrum. The change sits between the chirp-buffer capture register and the
+projection multipliers: 56 AND gates on the decoded sample bus, one
+flip-flop that aligns the error flag with the samples, and about 7 buffers
+for the flag's fanout.
+
+Revision B is made by an ECO on the routed revision A database. Macros,
+clock tree and all other placement stay frozen, at most 150 cells are added
+or moved, the new flip-flop joins an existing clock leaf (leaves have at most
+7 sinks, so each can take one more) and an existing scan chain, and the
+result is proved equivalent to revision B's RTL, which is kept as a patch
+against revision A.
