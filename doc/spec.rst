@@ -291,15 +291,17 @@ that rate allows. Beat 255, the last, is admitted only when all of the
 following hold:
 
 - 4,400 cycles have passed since the previous admitted last beat
-- the FFT engine is idle, or has at most 1,440 cycles of its schedule left
-  and either is already in its last stage or the egress has read the whole
-  previous bin
+- the FFT engine has finished the previous admitted bin, or is working on
+  it with at most 1,440 cycles of its schedule left and either is already
+  in its last stage or the egress has read the whole bin before it
 - the memory BIST is not running
 
 ``s_axis_tready`` is held low until then. The second condition means that a
 bin admitted after a long output stall again has the constant latency of
 section 4.3 (the FFT of the previous bin ends before this bin's projection
-does). At the sustained rate the FFT has 1,240 cycles left when the next last
+does), and that the FFT slot that this bin's projection writes is no longer
+read. A condition on the engine alone would not do: with the engine still on
+bin k-1 and bin k waiting, bin k+1 would write bin k-1's slot. At the sustained rate the FFT has 1,240 cycles left when the next last
 beat arrives, so the condition costs no throughput.
 
 4.2 Bin schedule
