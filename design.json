@@ -62,7 +62,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 3,
     "plusargs": [
       "+test=workload",
       "+test=cancel",
@@ -75,8 +75,9 @@
       "+test=registers",
       "+test=bist",
       "+test=framing",
-      "+test=resets"
-    ]
+      "+test=resets +verilator+rand+reset+2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/rim_model.py",

@@ -234,8 +234,9 @@ then raises ``bist_done`` with ``bist_fail`` and BIST_RESULT set from the
 result, and releases the input. A request that is not accepted changes
 nothing but the refused count and STATUS.BIST_REFUSED.
 
-MEN and BIST_MEN of every macro are low in the cycle before and the cycle
-after every change of BIST_EN, as the macro datasheets require. A run
+MEN and BIST_MEN of every macro are low around every change of BIST_EN, as
+the macro datasheets require. Where a macro first samples the new BIST_EN
+at clock edge k, both are low at edges k-2 to k+1. A run
 leaves the macros' contents undefined, which no later bin reads.
 
 7 Test mode

@@ -301,7 +301,7 @@ bin admitted after a long output stall again has the constant latency of
 section 4.3 (the FFT of the previous bin ends before this bin's projection
 does), and that the FFT slot that this bin's projection writes is no longer
 read. A condition on the engine alone would not do: with the engine still on
-bin k-1 and bin k waiting, bin k+1 would write bin k-1's slot. At the sustained rate the FFT has 1,240 cycles left when the next last
+bin k-1 and bin k waiting, bin k+1 would write bin k-1's slot. At the sustained rate the FFT has 1,241 cycles left when the next last
 beat arrives, so the condition costs no throughput.
 
 4.2 Bin schedule
@@ -313,13 +313,17 @@ runs on a fixed schedule, whatever its data and its cancel decision.
 ======================================================  ================  ==========
 Step                                                    Cycles from T0    Length
 ======================================================  ================  ==========
-Covariance of the last chirp and hand-off               0 to 12           12
-Normalization, start vector, 8 iterations of 40         12 to 352         340
-Rayleigh quotient, decision, reciprocal                 352 to 392        40
-Projection, 256 chirps at 4 cycles, pipeline drain      392 to 1,440      1,048
-FFT, 32 passes of 128 butterflies, pipeline drain       1,440 to 5,640    4,200
-Egress read and output register                         5,640 to 5,648    8
+Covariance of the last chirp and hand-off of A          0 to 12           12
+Start vector, 8 iterations of 24 cycles, decision,      12 to 346         334
+reciprocal and w
+Margin before the projection                            346 to 392        46
+Projection, 256 chirps at 4 cycles, pipeline drain      392 to 1,441      1,049
+FFT, 32 passes of 128 butterflies, pipeline drain       1,441 to 5,641    4,200
+Egress read and output register                         5,641 to 5,648    7
 ======================================================  ================  ==========
+
+The margin absorbs up to five more pipeline stages in the iteration loop,
+where each added stage costs eight cycles.
 
 The FFT of a bin starts only when its slot has been written and the engine is
 free, and enters its last stage only when the egress has read the whole

@@ -225,18 +225,18 @@ module rim_bist (
                     end
                 end
 
-                // One idle cycle before BIST_EN falls and two after it, then
+                // Two idle edges before BIST_EN falls and two after it, then
                 // the last compare reaches the fail mask
                 StateLeave: begin
                     if (request) begin
                         refused <= 1'b1;
                     end
 
-                    if (step_count == 3'd0) begin
+                    if (step_count == 3'd1) begin
                         bist_en <= 1'b0;
                     end
 
-                    if (step_count == 3'd3) begin
+                    if (step_count == 3'd4) begin
                         state     <= StateIdle;
                         busy      <= 1'b0;
                         finished  <= 1'b1;
