@@ -17,38 +17,85 @@ covers the fix, and its status in this release.
 
 The findings are listed below.
 
-=====  ========  ================================================  ============================================  ==============================================
-ID     Severity  Failing case                                      Fix                                           Covered by
-=====  ========  ================================================  ============================================  ==============================================
-DR-1   serious   A bank chosen by point bit 0 puts both operands   Bank is the XOR of the eight point bits,      Bank-conflict assertion in the 2P macro model,
-                 of every butterfly of stages 0 to 6 in one bank,  in-bank address {channel, p[7:1]}            workload run's ``bin_cycles``
-                 which needs 7,680 cycles a bin
-DR-2   serious   A BIST start during traffic raises BIST_EN while  Start only when idle, input held during the   BIST runs idle and mid-traffic, BIST_EN
-                 MEN is high and overwrites bins in flight         run, MEN and BIST_MEN low around BIST_EN      one-cycle assertion in the macro models
-DR-3   serious   Output stalls let a later bin overwrite an FFT    Three interlocks (admission, FFT start,       Backpressure runs within and beyond the limit
-                 slot and a spectrum still in use                  FFT last stage), stated backpressure limit
-DR-4   serious   Gating whole units stops the crossing, the        Only datapath registers are gated; control,   Threshold written after reset decides bin 0,
-                 admission timer and the BIST                      crossing and BIST run on free clocks          BIST straight after reset, scan shift simulation
-DR-5   serious   Clock leaves built to the fanout limit of 8       Leaves of at most 7 sinks, ECO counts its     ECO cell report and revision B sign-off
-                 leave no slot for revision B's flop               buffers
-DR-6   serious   Only the last beat was throttled, so latency      At most one beat in every 8 cycles            Back-to-back and sparse runs print the same
-                 varied with the DMA's pace                                                                      ``latency_cycles``
-DR-7   serious   Macro DIN hold of up to 1.05 ns misses by         Macro clocks lead the register leaves by      Sign-off hold at slow and fast after the
-                 0.30 ns with a 0.4 ns clock lead                  about 1.0 ns, hold repair covers the rest     first clock tree
-DR-8   serious   Multipliers alone exceed the cell estimate        4 covariance multipliers, estimate restated,  First synthesis count by unit (run record)
-                                                                   P set from the first synthesis
-DR-9   serious   The island overlapped the macro rows in x         Island nested between the rows at stated y    Floorplan check in CI, first placement's
-                                                                   positions                                     congestion map and picture
-DR-10  minor     The FFT started while the projection still        FFT starts one cycle after the projection's   Bank-conflict assertion, ``latency_cycles``
-                 wrote its slot                                    last write
-DR-11  minor     Configuration copy and TUSER timing were          Copy at each bin's last beat, TUSER latched   Threshold written during the next bin's ingress,
-                 ambiguous while bins overlap                      with the spectrum                             TUSER checks under backpressure
-DR-12  minor     Both channels at -8192-j8192 give 2^35, one       37-bit accumulators                           Full-scale negative case
-                 over a signed 36-bit register
-DR-13  minor     Two-port read access is 6.45 to 6.86 ns           Plan quotes 6.4 to 6.9 ns, pin-edge register  Slow-corner setup in sign-off
-DR-14  minor     Metal5 runs like the Metal1 rails and cannot      Rails join the TopMetal1 straps by via        Sign-off IR drop with the modelled feed points
-                 feed them                                         stacks, Metal5 serves the macros
-=====  ========  ================================================  ============================================  ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - A bank chosen by point bit 0 puts both operands of every butterfly of stages 0 to 6 in one bank, which needs 7,680 cycles a bin
+     - Bank is the XOR of the eight point bits, in-bank address {channel, p[7:1]}
+     - Two-port access assertion in the SRAM model, workload run's ``bin_cycles`` of 4,400 (passes)
+   * - DR-2
+     - serious
+     - A BIST start during traffic raises BIST_EN while MEN is high and overwrites bins in flight
+     - Start only when idle, input held during the run, MEN and BIST_MEN low from two edges before to one edge after each BIST_EN change
+     - Run ``bist`` (idle start, refused starts mid-traffic, BIST_EN assertion in the SRAM models, passes)
+   * - DR-3
+     - serious
+     - Output stalls let a later bin overwrite an FFT slot and a spectrum still in use
+     - Three interlocks (admission, FFT start, FFT last stage) and a stated backpressure limit
+     - Runs ``backpressure`` and ``overload`` (pass)
+   * - DR-4
+     - serious
+     - Gating whole units stops the crossing, the admission timer and the BIST
+     - Only datapath registers are gated; control, crossing and BIST run on free clocks
+     - Runs ``registers`` (threshold written after reset decides bin 0) and ``bist`` (BIST straight after reset), both pass; scan shift simulation
+   * - DR-5
+     - serious
+     - Clock leaves built to the fanout limit of 8 leave no slot for revision B's flop
+     - Leaves of at most 7 sinks, and the ECO counts its buffers
+     - Clock tree report and the revision B sign-off (not run yet)
+   * - DR-6
+     - serious
+     - Only the last beat was throttled, so latency varied with the DMA's pace
+     - At most one beat in every 8 cycles
+     - Runs ``workload`` (back to back) and ``cancel`` (sparse) both print latency 5,648 (pass)
+   * - DR-7
+     - serious
+     - Macro DIN hold of up to 1.05 ns misses by 0.30 ns with a 0.4 ns clock lead
+     - Macro clocks lead the register leaves by about 1.0 ns, and hold repair covers the rest
+     - Hold at slow and fast after the first clock tree (not run yet)
+   * - DR-8
+     - serious
+     - The multipliers alone exceed the cell estimate
+     - 4 covariance multipliers, estimate restated, P set from the first synthesis
+     - Run 001: 56,356 cells at P = 2, so P stays at 2 and the planned size is corrected
+   * - DR-9
+     - serious
+     - The island overlapped the macro rows in x
+     - Island nested between the rows
+     - Floorplan check in CI, first placement's congestion and picture (runs 002 and later)
+   * - DR-10
+     - minor
+     - The FFT started while the projection still wrote its slot
+     - The FFT starts after the projection's last write
+     - Two-port access assertion, ``latency_cycles`` (pass)
+   * - DR-11
+     - minor
+     - Configuration copy and TUSER timing were ambiguous while bins overlap
+     - Copy at each bin's last beat, TUSER latched with the spectrum
+     - Run ``registers`` (threshold written during the next bin's ingress) and TUSER checks in ``backpressure`` (pass)
+   * - DR-12
+     - minor
+     - Both channels at -8192-j8192 give 2^35, one over a signed 36-bit register
+     - 37-bit accumulators
+     - Full-scale negative case in run ``extremes`` (passes)
+   * - DR-13
+     - minor
+     - Two-port read access is 6.45 to 6.86 ns
+     - Plan quotes 6.4 to 6.9 ns, and read data is registered at the pin edge
+     - Slow-corner setup in sign-off (not run yet)
+   * - DR-14
+     - minor
+     - Metal5 runs like the Metal1 rails and cannot feed them
+     - Rails join the TopMetal1 straps through via stacks, Metal5 serves the macros
+     - Sign-off IR drop with the modelled feed points (not run yet)
 
 2 Findings from the second review
 =================================
@@ -57,18 +104,37 @@ A second reading of the plan against the requirements found the cases below.
 Each was settled in the specification and the reference model and given a
 directed test.
 
-=====  ========  ================================================  ============================================  ==============================================
-ID     Severity  Failing case                                      Fix                                           Covered by
-=====  ========  ================================================  ============================================  ==============================================
-DR-15  serious   A datapath reset in mid-bin leaves the ingress    Framing rules: an early tlast discards the    Datapath reset in mid-traffic with the DMA
-                 counting from the wrong chirp, so every later     partial bin, a missing tlast on beat 255      resuming mid-bin, framing error run
-                 bin is shifted                                    discards through the next tlast, both counted
-DR-16  serious   After a long output stall, bins admitted on the   Admission also waits until the previous       Backpressure beyond the limit, then the
-                 4,400-cycle timer alone wait for the FFT and      FFT has at most 1,440 cycles left and cannot  latency of later bins
-                 miss the constant latency for about ten bins      stall before its last stage
-DR-17  serious   A fixed start vector (1,1,1,1) is orthogonal to   Start from the column of R with the largest   Orthogonal case
-                 an interferer a(1, j, -1, -j), so the bin is      diagonal entry
-                 never cancelled
-DR-18  serious   An AHB access in the first cycle after hresetn    The hclk logic is reset by hresetn directly,  Access in the first cycle after hresetn
-                 is lost in a local reset synchronizer             recovery and removal timed from the port
-=====  ========  ================================================  ============================================  ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-15
+     - serious
+     - A datapath reset in mid-bin leaves the ingress counting from the wrong chirp, so every later bin is shifted
+     - Framing rules: an early tlast discards the partial bin, a missing tlast on beat 255 discards through the next tlast, both counted
+     - Runs ``dsp_reset`` (the DMA resumes mid-bin) and ``framing`` (pass)
+   * - DR-16
+     - serious
+     - After a long output stall, bins admitted on the 4,400-cycle timer alone wait for the FFT and miss the constant latency for about ten bins
+     - Admission also waits until the FFT is on the previous bin with at most 1,440 cycles left and cannot stall before its last stage
+     - Run ``overload``: bins admitted after the stall have latency 5,648 (passes)
+   * - DR-17
+     - serious
+     - A fixed start vector (1,1,1,1) is orthogonal to an interferer a(1, j, -1, -j), so the bin is never cancelled
+     - Start from the column of R with the largest diagonal entry
+     - Orthogonal case in run ``extremes`` (passes); the model's check shows the fixed start fails
+   * - DR-18
+     - serious
+     - An AHB access in the first cycle after hresetn is lost in a local reset synchronizer
+     - The hclk logic is reset by hresetn directly, and recovery and removal are timed from the port
+     - Run ``ahb_reset`` (read in the first cycle after reset, passes)
+
+The fix of DR-17 guarantees a start that is not orthogonal to the dominant
+eigenvector only when that eigenvector holds more than three quarters of the
+trace. Below that share, a threshold under 0xC000 can miss an interferer
+(specification, section 2.6). This limit is open and stated, not fixed.

@@ -48,8 +48,8 @@ Memory BIST                   March C- on all eight macros through their BIST po
 Bin sequencer                 fixed schedule of each bin, interlocks, clock gate enables  counters
 ============================  ==========================================================  =============================
 
-P is the number of projection complex multipliers, a parameter of 2 or 3.
-It is set from the first synthesis (section 9).
+P is the number of projection complex multipliers. The requirements allow
+2 or 3, and the first synthesis set it to 2 (section 6.1).
 
 2 Arithmetic
 ============
@@ -397,7 +397,103 @@ crossing, the reset synchronizer, the register file and the BIST controller
 run on the free-running clocks, so a configuration write, the admission
 timer and a BIST run never wait on a closed gate.
 
-6 Test
+6 Size and floorplan
+====================
+
+6.1 Size
+--------
+
+The first synthesis of the full RTL (run 001 in runs/) counted the cells of
+each unit, listed below without the buffers that ABC leaves.
+
+=========================================  =======  =====  ========
+Unit                                       Cells    Flops  Estimate
+=========================================  =======  =====  ========
+Projection                                 16,995   628    10,000
+Power iteration                            12,713   1,109  6,200
+Covariance accumulator                     12,181   1,195  6,000
+FFT engine                                 9,109    606    7,000
+Egress, register file and crossing         3,044    1,001  2,500
+Ingress                                    771      157    1,200
+Memory BIST                                532      54     800
+Sequencer, SRAM wrappers and top level     1,011    556
+Total                                      56,356   5,306  34,000
+=========================================  =======  =====  ========
+
+The count is above the requirements' estimate of 31,000 at P = 2, so P stays
+at 2, and the planned size of this specification is corrected to about
+56,000 cells. A third projection multiplier would not shorten the projection
+either, since the four words of a chirp go to one bank port of the FFT slot,
+one a cycle. The count is high against the estimate because the kit has no
+adder or multiplexer wider than four inputs, so each multiplier, each wide
+accumulator and each operand selector maps to many small cells. The
+standard-cell area (784,171 um2 after tie cells are split) is close to the
+plan's 0.75 mm2.
+
+6.2 Outline
+-----------
+
+The outline is a 2:1 rectangle, long axis east-west, sized for 52%
+utilization counted as standard cells without fill or decap, plus macros,
+over the core. With the macros' 1,204,106 um2, the synthesized cells with
+scan flip-flops (861,189 um2), 5% growth at placement and 12% for the clock
+tree, hold buffers, repair and antenna diodes, the core is
+
+    (1,204,106 + 861,189 x 1.05 x 1.12) / 0.52 = 4,263,000 um2
+
+which rounds to 2,918.4 x 1,459.1 um in whole rows and sites. The flow
+derives the outline from the synthesized netlist in the same way at every
+run (``flow/floorplan.tcl``), and the outline is frozen at RTL freeze.
+
+6.3 Macro and pin placement
+---------------------------
+
+The data flows from west to east, and the FFT engine sits in the middle of
+the six macros that it drives.
+
+- North row: fw0, fw2 and sp0 in R0, flush with the north and east core
+  edges and 40 um apart, pins facing south.
+- South row: fw1, fw3 and sp1 in MX, pins facing north. Each FFT slot has
+  one bank in each row.
+- West island: cb0 (R0) over cb1 (MX), nested between the rows, with a
+  channel between their pin edges for the ingress writes and the projection
+  reads.
+- The covariance accumulator takes the south-west corner, the register file
+  and the power-iteration engine the north-west corner, the projection the
+  band east of the island, the FFT the middle band, and the egress the east
+  band between sp0 and sp1.
+- Pins: ingress on the west edge at the island's height, egress on the east
+  edge between the rows, AHB-Lite and ``irq`` on the north edge west of fw0,
+  scan, BIST, ``clk_dsp`` and ``rst_dsp_n`` on the south edge west of fw1.
+
+Each macro has a halo free of standard cells, and soft blockages keep the
+placer out of the channels between macros, so that global routing does not
+overflow at their mouths.
+
+6.4 Routing and power grid
+--------------------------
+
+Signals use Metal1 to Metal5. Macros block Metal1 to Metal4, so routing over
+them is on Metal5 only. The Metal1 rails join the TopMetal1 straps, which
+are the block's supply pins, through via stacks. Metal5 straps cross the
+macros' Metal4 supply stripes and join the TopMetal1 straps above.
+TopMetal2 belongs to the chip and carries nothing of the block, so its
+wide-line spacing rule (TM2.bR) does not arise in the block. The static IR
+drop limit of 3% of the supply on VDD and on VSS is judged with the supply
+fed at the points where the chip's TopMetal2 straps would cross the block's
+TopMetal1 straps.
+
+6.5 Clock trees
+---------------
+
+The clock tree of clk_dsp has a trunk from the south pin to the die centre
+and leaves of at most 7 sinks, one below Liberty's fanout limit of 8, so any
+leaf can take one more flip-flop in an ECO. The SRAM macro clock pins lead
+the register leaves by about 1.0 ns at the slow corner, because macro DIN
+needs up to 1.05 ns of hold and ADDR up to 0.85 ns there. hclk has its own
+small tree in the north-west corner.
+
+7 Test
 ======
 
 Every flip-flop is a scan flip-flop, in 8 chains balanced by length and
@@ -411,7 +507,7 @@ The memory BIST runs March C- on all eight macros at once through their BIST
 ports (interface specification, section 6). It starts only when the datapath
 is idle.
 
-7 Revision B
+8 Revision B
 ============
 
 Revision A passes both samples of an uncorrectable chirp-buffer word to the
