@@ -68,7 +68,7 @@ low for at least 7 cycles, so at most one beat is taken in every 8 cycles.
 After the last beat of a bin it is low for at least 15 cycles. When the
 ingress waits for beat 255 of a bin, ``s_axis_tready`` stays low until the
 admission conditions of the specification (section 4.1) hold, whatever the
-value of ``s_axis_tlast``. During the memory BIST and while ``rst_dsp_n`` is
+value of ``s_axis_tlast``, and rises within 3 cycles once they do. During the memory BIST and while ``rst_dsp_n`` is
 low or being released, ``s_axis_tready`` is low.
 
 2.2 Framing errors

@@ -14,6 +14,8 @@ module rim_tb;
   localparam int  BIN_BEATS           = 256;
   localparam int  BEAT_SPACING        = 8;
   localparam int  BIN_END_SPACING     = 16;
+  localparam int  BIN_PERIOD          = 4400;
+  localparam int  ADMIT_DELAY         = 3;
   localparam int  READY_RELEASE_EDGES = 3;
   localparam int  WRITE_WAIT_LIMIT    = 36;
   localparam int  DSP_RESET_CYCLES    = 2;
@@ -566,6 +568,13 @@ module rim_tb;
         fail("s_axis_tready high too soon after a transferred beat or a reset");
       if (s_axis_tready && bist_expected && !bist_done)
         fail("s_axis_tready high during a BIST run");
+
+      // A last beat must be taken soon once nothing holds its admission
+      if (rst_dsp_n && s_axis_tvalid && !s_axis_tready && offered.last && !bist_expected
+          && !frame_discard && frame_count == BIN_BEATS - 1 && pending_ids.size() == 0
+          && dsp_cycle > ready_low_until + ADMIT_DELAY
+          && (last_beat_cycles.size() == 0 || dsp_cycle > last_beat_cycles[$] + BIN_PERIOD + ADMIT_DELAY))
+        fail("s_axis_tready held low for a last beat with the pipeline empty");
       if (transfer)
         input_beat(offered);
     end
