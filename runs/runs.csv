@@ -1,0 +1,7 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,std_cell_area_um2,cells,note
+001a,2026-12-24,616e7e0+,synth,,,,,,,,,stopped: twiddle table over SYNTH_MEMORY_MAX_BITS
+001b,2026-12-24,616e7e0+,synth,,,,,,,787433,60607,first full netlist; cells and area include 4251 ABC buffers
+002,2026-12-24,616e7e0+,place,-3.210,-179.483,-0.045,0,,4258179,921773,68874,routability-driven; power-iteration operand path too long
+003a,2026-12-24,616e7e0+,place,-0.322,-10.809,-0.064,0,,4279743,927371,68429,revised RTL; routability-driven
+003b,2026-12-24,616e7e0+,place,-0.008,-0.008,-0.137,0,,4279743,,,same netlist as 003a; timing-driven
+004,2026-12-24,616e7e0+,place,0.054,0.000,-0.091,0,,4324446,923521,68262,make place-check; timing-driven; growth at placement 7%
