@@ -30,7 +30,7 @@ cases:
 function:
 	$(SIGNOFF) run signoff/rim.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function --only $(FUNCTION_CHECKS)
 
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # ============================================================================
 # Continuous integration

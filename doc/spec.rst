@@ -436,12 +436,14 @@ plan's 0.75 mm2.
 The outline is a 2:1 rectangle, long axis east-west, sized for 52%
 utilization counted as standard cells without fill or decap, plus macros,
 over the core. With the macros' 1,204,106 um2, the synthesized cells with
-scan flip-flops (861,189 um2), 5% growth at placement and 12% for the clock
-tree, hold buffers, repair and antenna diodes, the core is
+scan flip-flops (868,591 um2), 7% growth at placement (6.3 to 7.2% measured
+in runs 002 to 004) and 12% for the clock tree, hold buffers, repair and
+antenna diodes, the core is
 
-    (1,204,106 + 861,189 x 1.05 x 1.12) / 0.52 = 4,263,000 um2
+    (1,204,106 + 868,591 x 1.07 x 1.12) / 0.52 = 4,326,000 um2
 
-which rounds to 2,918.4 x 1,459.1 um in whole rows and sites. The flow
+which rounds to 2,941.0 x 1,470.4 um in whole rows and sites (run 004). The
+12% is an allowance, not yet a measurement. The flow
 derives the outline from the synthesized netlist in the same way at every
 run (``flow/floorplan.tcl``), and the outline is frozen at RTL freeze.
 
@@ -473,7 +475,8 @@ overflow at their mouths.
 6.4 Routing and power grid
 --------------------------
 
-Signals use Metal1 to Metal5. Macros block Metal1 to Metal4, so routing over
+Signals use Metal1 to Metal5. The router takes Metal2 to Metal5, and Metal1
+carries the cells' pins and the rails. Macros block Metal1 to Metal4, so routing over
 them is on Metal5 only. The Metal1 rails join the TopMetal1 straps, which
 are the block's supply pins, through via stacks. Metal5 straps cross the
 macros' Metal4 supply stripes and join the TopMetal1 straps above.
@@ -496,9 +499,10 @@ small tree in the north-west corner.
 7 Test
 ======
 
-Every flip-flop is a scan flip-flop, in 8 chains balanced by length and
-stitched by location after global placement. Chains 0 to 6 are clocked by
-clk_dsp and chain 7 by hclk. No chain ends on the first stage of a
+Every flip-flop is a scan flip-flop, in 8 chains stitched by location after
+global placement. Chains 0 to 6 hold the clk_dsp flip-flops, balanced by
+length (753 or 754 each in run 004), and chain 7 holds the 211 hclk
+flip-flops, so that ``scan_in[7]`` and ``scan_out[7]`` stay on hclk. No chain ends on the first stage of a
 synchronizer. A lockup latch is inserted where a chain changes clock. In
 test mode the reset synchronizer is bypassed and the macro enables are held
 low.
