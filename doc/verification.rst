@@ -1,0 +1,95 @@
+.. ============================================================================
+.. verification.rst : RIM verification plan and results
+.. ============================================================================
+
+=============================================
+RIM Verification
+=============================================
+
+1 Method
+========
+
+The reference model (``model/rim_model.py``) implements the arithmetic of the
+specification bit for bit. ``model/gen_cases.py`` writes the stimulus and the
+expected output beats of every case into ``tests/cases``, and
+``tests/test_model.py`` checks the model itself (SEC-DED, normalization, the
+FFT against numpy, cancellation depth, the full-scale case and the
+orthogonal interferer).
+
+The top-level testbench (``tb/rim_tb.sv``) was written from the
+specification and the interface specification, without reading the RTL. It
+drives the ports only, compares every output beat with the expected files,
+and measures latency and throughput. The SRAM simulation models in
+``tb/models`` have the kit macros' ports and cycle behaviour, inject
+chirp-buffer errors from a list that the bench sets at run time, and flag
+two accesses to one address on the two ports of a macro in one cycle and any
+access from two edges before to one edge after a BIST_EN change.
+
+2 Bench runs
+============
+
+The twelve runs and what they cover are listed below. All pass on the RTL
+(``signoff run signoff/rim.toml --only bench``, 2.4 to 2.7 s of simulation
+in all).
+
+================  ==========================================================================
+Run               Coverage
+================  ==========================================================================
+workload          12 bins back to back, ``m_axis_tready`` high; prints ``bin_cycles`` (4,400),
+                  ``latency_cycles`` (5,648) and ``latency_spread_cycles`` (0); activity for power
+cancel            cancelled and uncancelled bins with sparse input, same latency (DR-6)
+extremes          full-scale negative (DR-12), orthogonal interferer (DR-17), saturation of w,
+                  a zero bin, thresholds either side of the decision edge
+ecc               single data-bit, check-bit and double-bit chirp-buffer errors, revision A;
+                  ECC_COUNT, STATUS, IRQ_ENABLE and ``irq``
+backpressure      up to 3,400 low cycles a bin; constant latency, data and TUSER held (DR-3,
+                  DR-11)
+overload          a 12,000-cycle stall; every bin exact, bins admitted after the stall at the
+                  constant latency (DR-3, DR-16)
+dsp_reset         ``rst_dsp_n`` alone during output, with a bin in flight and a partial bin;
+                  the DMA resumes mid-bin (DR-15); a bin from the first cycle after reset
+ahb_reset         ``hresetn`` alone in mid-traffic; a read in the first cycle after reset
+                  (DR-18); the datapath goes on
+registers         every register, reset values, W1C, IRQ_ENABLE, unmapped and sub-word
+                  accesses; threshold written after reset decides bin 0 (DR-4); threshold
+                  written during the next bin's ingress (DR-11) and just before a last beat
+bist              BIST straight after reset (DR-4), refused starts mid-traffic by pin and by
+                  register (DR-2), a failing BIST with faults in cb0 and cb1
+framing           early ``s_axis_tlast`` and missing ``s_axis_tlast`` (DR-15)
+resets            random start state; both resets at their minimum length, alone and together,
+                  swept over 24 hclk offsets of a configuration round
+================  ==========================================================================
+
+Every run also checks that ``s_axis_tready`` keeps the beat spacing, that a
+last beat is taken within 3 cycles once nothing holds its admission, and
+the AHB-Lite response rules.
+
+3 Coverage and mutants
+======================
+
+``signoff run signoff/rim.toml --only coverage,mutants`` passes: the runs
+cover at least 90% of the RTL's lines and branches, and catch at least 26 of
+30 mutants over all modules and 14 of 20 in control logic. One survivor, an
+inverted bit in the sequencer's idle count that delayed admission by up to
+16 cycles, led to the admission check above. The survivors of the last run
+are listed below with the reason that no short test catches them.
+
+=============================================  ===================================================
+Survivor                                       Reason
+=============================================  ===================================================
+test enable of an egress clock gate inverted   the gate then stays open in operation, which only
+                                               costs power
+``u_cdc_dsp.settle_count[1]`` stuck at 1       the clk_dsp side's settle wait after reset is a
+                                               margin; no test shows its full length is needed
+``u_cdc_dsp.ecc_corrected_count[14]`` stuck    needs 16,384 corrected words
+at 0
+``test_mode`` stuck at 0 in an SRAM wrapper    acts in test mode only, which the bench holds at 0
+=============================================  ===================================================
+
+4 Not covered
+=============
+
+The following are not tested by the bench: gate-level simulation (no final
+netlist yet), the scan chains in shift mode, a STATUS set and clear in the
+same cycle at the top level (tested in a unit bench only), BIST failure
+reporting for macros other than cb0 and cb1, and revision B.
