@@ -10,6 +10,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT   = build/signoff
 
 include flow/flow.mk
+include flow/checks.mk
 
 .PHONY: ci test-model cases function signoff-function
 
@@ -36,4 +37,4 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # Continuous integration
 # ============================================================================
 
-ci: test-model function place-check check-floorplan-selftest
+ci: test-model function place-check check-floorplan-selftest scan-sim scan-sim-selftest xcheck-sim xcheck-sim-selftest

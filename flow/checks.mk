@@ -1,0 +1,35 @@
+# ============================================================================
+# checks.mk : scan shift and four-state reset simulations
+# ============================================================================
+
+CHECKS_BUILD   ?= $(or $(RIM_BUILD),build/rim)/checks
+DB             ?= $(or $(RIM_BUILD),build/rim)/7_placed.odb
+XCHECK_NETLIST ?= $(or $(RIM_BUILD),build/rim)/synth.v
+XCHECK_DB      ?=
+
+XCHECK_INPUT = $(if $(XCHECK_DB),--db $(XCHECK_DB),--netlist $(XCHECK_NETLIST))
+
+.PHONY: scan-sim scan-sim-selftest xcheck-sim xcheck-sim-selftest
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+scan-sim: $(DB)
+	python3 scripts/scan_shift_sim.py --db $(DB) --work $(CHECKS_BUILD)/scan_sim
+
+# Each fault must fail its own chain in simulation and leave the others passing
+scan-sim-selftest: $(DB)
+	python3 scripts/scan_shift_sim.py --db $(DB) --break scan-in --work $(CHECKS_BUILD)/scan_sim_scan_in
+	python3 scripts/scan_shift_sim.py --db $(DB) --break scan-enable --work $(CHECKS_BUILD)/scan_sim_scan_enable
+	python3 scripts/scan_shift_sim.py --db $(DB) --break scan-tie --work $(CHECKS_BUILD)/scan_sim_scan_tie
+
+# ============================================================================
+# Four-state reset
+# ============================================================================
+
+xcheck-sim: $(or $(XCHECK_DB),$(XCHECK_NETLIST))
+	python3 scripts/xcheck_sim.py $(XCHECK_INPUT) --work $(CHECKS_BUILD)/xcheck_sim
+
+xcheck-sim-selftest: $(or $(XCHECK_DB),$(XCHECK_NETLIST))
+	python3 scripts/xcheck_sim.py $(XCHECK_INPUT) --break --work $(CHECKS_BUILD)/xcheck_sim_no_reset

@@ -59,8 +59,10 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's checks, `signoff run signoff/rim.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement with its checks, the
-floorplan check and its self-test, and `signoff run --early` on the placed
-database. Other targets: `make cases` regenerates tests/cases from the model,
+floorplan check and its self-test, `signoff run --early` on the placed
+database, and the project's own netlist checks with their self-tests: a scan
+shift simulation through all 8 chains of the placed netlist and a four-state
+simulation in which no control output is unknown after reset. Other targets: `make cases` regenerates tests/cases from the model,
 `make synth`, `make place`.
 
 `build/` holds every result and may be a link to a cache folder.
