@@ -12,7 +12,7 @@ SIGNOFF_OUT   = build/signoff
 include flow/flow.mk
 include flow/checks.mk
 
-.PHONY: ci test-model cases function signoff-function
+.PHONY: ci test-model cases function power-sources power-sources-check
 
 # ============================================================================
 # Model and generated cases
@@ -34,7 +34,20 @@ function:
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # ============================================================================
+# Supply feed points
+# ============================================================================
+
+# The power grid stage writes the feed points of the straps for the outline
+# it was given; the sign-off configuration reads the committed copy, which
+# must match the last grid built.
+power-sources: $(RIM_BUILD)/4_pdn.odb
+	cp $(RIM_BUILD)/power_sources.toml signoff/rim_power.toml
+
+power-sources-check: $(RIM_BUILD)/4_pdn.odb
+	cmp $(RIM_BUILD)/power_sources.toml signoff/rim_power.toml || { echo "signoff/rim_power.toml is stale: run make power-sources"; exit 1; }
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
-ci: test-model function place-check check-floorplan-selftest scan-sim scan-sim-selftest xcheck-sim xcheck-sim-selftest
+ci: test-model function place-check power-sources-check check-floorplan-selftest scan-sim scan-sim-selftest xcheck-sim xcheck-sim-selftest

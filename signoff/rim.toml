@@ -2,7 +2,7 @@
 # rim.toml : RIM sign-off configuration, revision A
 # ============================================================================
 
-include = "signoff/rim.limits.toml"
+include = ["signoff/rim.limits.toml", "signoff/rim_power.toml"]
 design  = "design.json"
 patience = 4
 
