@@ -11,8 +11,9 @@ SIGNOFF_OUT   = build/signoff
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/backend.mk
 
-.PHONY: ci test-model cases function power-sources power-sources-check
+.PHONY: ci test-model cases function power-sources power-sources-check signoff
 
 # ============================================================================
 # Model and generated cases
@@ -45,6 +46,18 @@ power-sources: $(RIM_BUILD)/4_pdn.odb
 
 power-sources-check: $(RIM_BUILD)/4_pdn.odb
 	cmp $(RIM_BUILD)/power_sources.toml signoff/rim_power.toml || { echo "signoff/rim_power.toml is stale: run make power-sources"; exit 1; }
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The whole sign-off run, then the project's own checks on the final layout.
+# The run's verdict is SIGNOFF OPEN while rows stand in signoff/pending.
+signoff: final power-sources-check
+	$(SIGNOFF) run signoff/rim.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rim
+	$(MAKE) scan-sim DB=$(RIM_BUILD)/final.odb CHECKS_BUILD=$(RIM_BUILD)/checks/final
+	$(MAKE) xcheck-sim XCHECK_DB=$(RIM_BUILD)/final.odb CHECKS_BUILD=$(RIM_BUILD)/checks/final
+	$(MAKE) clock-lead-check
 
 # ============================================================================
 # Continuous integration

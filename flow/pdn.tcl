@@ -73,9 +73,13 @@ foreach net_name {VDD VSS} {
             if {[[$box getTechLayer] getName] ne "TopMetal1" || !$upright} {
                 continue
             }
-            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set x      [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set bottom [expr {[$box yMin] / double($dbu)}]
+            set top    [expr {[$box yMax] / double($dbu)}]
             for {set y [dict get $offsets $net_name]} {$y < $die_height} {set y [expr {$y + $pitch}]} {
-                lappend points [format {["TopMetal1", %.3f, %.3f]} $x $y]
+                if {$y >= $bottom && $y <= $top} {
+                    lappend points [format {["TopMetal1", %.3f, %.3f]} $x $y]
+                }
             }
         }
     }

@@ -5,3 +5,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,std_cell_
 003a,2026-12-24,616e7e0+,place,-0.322,-10.809,-0.064,0,,4279743,927371,68429,revised RTL; routability-driven
 003b,2026-12-24,616e7e0+,place,-0.008,-0.008,-0.137,0,,4279743,,,same netlist as 003a; timing-driven
 004,2026-12-24,616e7e0+,place,0.054,0.000,-0.091,0,,4324446,923521,68262,make place-check; timing-driven; growth at placement 7%
+005,2026-12-24,a5d9f00+,cts,0.051,0.000,0.053,,,4324446,999190,70116,placement parasitics; SRAM clock lead 1.07 to 1.11 ns at slow; largest leaf 7 sinks
+006a,2026-12-24,54c703a+,groute,-0.482,-23.512,0.019,0,,4324446,1002311,70339,global-route parasitics; no repair_design at this stage
+006b,2026-12-24,bba9774+,final,-0.308,-1.513,-0.034,0,0,4324446,1002452,70365,extracted with nominal rules; 1 antenna violation; fill cells not counted

@@ -1,0 +1,86 @@
+# ============================================================================
+# finish.tcl : fill cells, final database, DEF and netlist
+# ============================================================================
+
+set ::clock_tree_built 1
+set stage_input 10_droute.odb
+source $::env(RIM_ROOT)/flow/setup.tcl
+source $::env(RIM_ROOT)/flow/cts_measure.tcl
+
+set reports $build/reports
+file mkdir $reports
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+report_design_area
+
+# Plain fill only: the decap cells break Metal1 spacing (M1.b) beside
+# routed wires.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+
+# ============================================================================
+# Views
+# ============================================================================
+
+write_db      $build/final.odb
+write_def     $build/final.def
+write_verilog $build/final.v
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc box_line {kind box} {
+    global dbu
+    format "%s %.2f %.2f %.2f %.2f" $kind [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+}
+
+set pictured [open $reports/final_boxes.txt w]
+puts $pictured [box_line die [$block getDieArea]]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        puts $pictured [box_line macro [$inst getBBox]]
+    } elseif {[$master findMTerm SCD] ne "NULL"} {
+        puts $pictured [box_line flop [$inst getBBox]]
+    } elseif {![string match sg13g2_fill_* [$master getName]]} {
+        puts $pictured [box_line cell [$inst getBBox]]
+    }
+}
+foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
+            puts $pictured [box_line strap $box]
+        }
+    }
+}
+close $pictured
+
+# ============================================================================
+# Report
+# ============================================================================
+
+# Extraction drops the router's patches from the session, so it comes after
+# the views are written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef -corner slow $build/final.spef
+read_spef -corner fast $build/final.spef
+
+report_clock_figures
+report_clock_skew
+report_checks -path_delay max -corner slow -group_path_count 10 > $reports/final_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 10 > $reports/final_hold.txt
+puts [format "Final: setup WNS %.3f TNS %.3f ns at slow, hold WNS %.3f ns at slow, %.3f ns at fast" \
+          [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+          [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+puts "Antenna violations: [check_antennas -report_file $reports/final_antennas.txt]"

@@ -1,0 +1,82 @@
+# ============================================================================
+# global_route.tcl : global routing, antenna repair and timing repair
+# ============================================================================
+
+set ::clock_tree_built 1
+set stage_input 8_cts.odb
+source $::env(RIM_ROOT)/flow/setup.tcl
+source $::env(RIM_ROOT)/flow/cts_measure.tcl
+
+set reports $build/reports
+file mkdir $reports
+
+# Repair sees the test controls free, so shift paths keep their hold fixes
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# ============================================================================
+# Layers
+# ============================================================================
+
+set_routing_layers -signal $::env(RIM_MIN_SIGNAL_LAYER)-$::env(RIM_MAX_SIGNAL_LAYER) \
+    -clock $::env(RIM_MIN_SIGNAL_LAYER)-$::env(RIM_MAX_SIGNAL_LAYER)
+
+# Metal2 carries the pin access of every row, so global routing leaves most
+# of it free, since a crowded Metal2 slows detailed routing.
+set_global_routing_layer_adjustment Metal2        0.65
+set_global_routing_layer_adjustment Metal3        0.50
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance fanout} > $reports/groute_setup_unrepaired.txt
+puts [format "Global route: setup WNS %.3f TNS %.3f ns at slow, hold WNS %.3f ns at slow, %.3f ns at fast" \
+          [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+          [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Long routed nets break slew and capacitance limits that the placement
+# estimate missed, so the design is repaired before the timing.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_design.rpt
+
+# Sign-off extracts the slow corner at 1.12 times the nominal capacitance
+# and the fast corner at 0.88 times, which these estimates do not, so both
+# margins are wider than at the clock tree stage.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.20 -repair_tns 20
+repair_timing -hold -hold_margin 0.10 -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_timing.rpt
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+# The margin leaves room for the wires that detailed routing lengthens
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $reports/groute_antennas.txt
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance fanout} > $reports/groute_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 5 > $reports/groute_hold.txt
+report_clock_figures
+puts [format "After repair: setup WNS %.3f TNS %.3f ns at slow, hold WNS %.3f ns at slow, %.3f ns at fast" \
+          [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+          [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+
+write_db $build/9_groute.odb
