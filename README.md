@@ -8,37 +8,55 @@ programmed threshold, and runs a 256-point Doppler FFT on each channel. It is
 one flat block in IHP SG13G2 with eight SRAM macros, a 120 MHz datapath clock
 and an AHB-Lite register file on a 100 MHz clock.
 
-![Placed layout](runs/004-placement.png)
+![Routed layout](runs/006-first-route.png)
 
 ## Targets and results
 
-The figures below come from the runs named in the last column (runs/runs.csv
-and runs/*.rst). The block is **not signed off**: no routed layout exists yet.
+The figures below come from commit 9fac1c9 (layout of runs 004 to 006) and
+from `signoff run signoff/rim.toml` on that layout, run by groups of checks
+(`--only`), since a whole run did not finish in the time available. The
+block is **not signed off**: the open items stand in signoff/pending.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained rate | one bin per 4,400 cycles | 4,400 cycles | bench run `workload`, `signoff --only bench` |
-| Latency, last input beat to first output beat | constant, at most 6,500 cycles | 5,648 in every run, spread 0 | all bench runs within the backpressure limit |
-| clk_dsp at slow corner (1.08 V, 125 C), func, placed | WNS -0.42 ns or better (5% of the period) | WNS +0.054 ns, TNS 0, ideal clocks | run 004 |
-| hclk at slow corner, func, placed | 10 ns | met (worst hclk path +1.07 ns) | run 004 |
-| Outline | 2:1, long axis east-west, 52% utilization | 2,941.0 x 1,470.4 um core, 49.2% placed, 51.8% with the tree and repair allowance | run 004 and `scripts/check_floorplan.py` |
-| Cells | about 31,000 (estimate) | 56,356 after synthesis, without ABC buffers | run 001 |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | | placement only | flow settings |
-| Static IR drop | 3% per rail | not run | |
-| Sign-off | SIGNOFF PASS | not run beyond function and placement checks | |
+| Sustained rate | one bin per 4,400 cycles | 4,400 cycles | bench run `workload` |
+| Latency, last input beat to first output beat | constant, at most 6,500 cycles | 5,648 in every run, spread 0 | every bench run within the backpressure limit |
+| Placed timing, slow corner, func | WNS -0.42 ns or better | +0.054 ns, ideal clocks | run 004 |
+| clk_dsp setup, slow (1.08 V, 125 C), func, routed | 8.333 ns, uncertainty 0.25 ns, 5% OCV | **-0.805 ns**, 28 endpoints | sign-off `slack`, run 006 |
+| Hold, fast corner, both modes | 0 ns or better | **-0.021 ns**, 1 endpoint | sign-off `slack`, run 006 |
+| hclk, shift mode, other corners | | met | sign-off `slack`, run 006 |
+| Clock-pin slew, typical | 150 ps | **325 ps** at 2 of 5,487 pins | sign-off `clocks` |
+| Slew and capacitance limits | Liberty and SDC | **54 and 18 pins over** at slow | sign-off `electrical` |
+| SRAM clock lead over register leaves (DR-7) | about 1.0 ns at slow | 1.07 to 1.11 ns | run 005 |
+| Clock-tree leaves (DR-5) | at most 7 sinks | 7 at most | run 005 |
+| Outline | 2:1, long axis east-west, 52% | 2,941.0 x 1,470.4 um core | run 004, `scripts/check_floorplan.py` |
+| Routing | Metal1 to Metal5, no TopMetal2 | 0 router violations, no open or short | sign-off `routing` |
+| Antennas | none | **1 net** at ratio 222.7 | sign-off `antenna` |
+| Static IR drop | 3% per rail | 0.17% (2.0 mV) | sign-off `ir` |
+| Power, workload | | 57.8 mW | sign-off `power` |
+| LVS | clean | clean | sign-off `lvs` |
+| DRC | clean | see signoff/pending | sign-off `drc` |
+| Equivalence, structure, crossings, size | pass | pass | sign-off logic checks |
+| Gate-level simulation | every run passes | 24 of 24 | sign-off `gatesim` |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass | sign-off `coverage`, `mutants` |
+| Cells | about 31,000 (estimate) | 56,356 after synthesis | run 001, doc/spec.rst section 6.1 |
 
 ## Status
 
-Closed: the specification (doc/spec.rst, doc/interface.rst), the review table
-(doc/design_review.rst), the bit-accurate reference model and its generated
+Closed: the specification (doc/spec.rst, doc/interface.rst), the review
+table (doc/design_review.rst), the verification plan (doc/verification.rst),
+the integration notes, the bit-accurate reference model and its generated
 cases, the full RTL at size, the self-checking testbench (12 runs, all pass on
-the RTL), coverage and mutants (`signoff run --only coverage,mutants` passes),
-constraints for `func` and `shift`, and the flow from synthesis through scan
-stitching and detailed placement.
+the RTL and on the netlists), coverage and mutants, constraints for `func` and
+`shift`, and the flow from synthesis to a routed layout and GDS, with scan in
+8 chains and the project's own scan, reset and clock-lead checks.
 
-Open: clock trees, routing, GDS and the whole sign-off run; revision B. The
-cell count is well above the requirements' estimate (doc/spec.rst, section
-6.1).
+Open: setup and hold after routing, clock-pin slew, slew and capacitance at
+the SRAM inputs and a few heavy nets, one antenna net, and whatever the DRC
+run finds (signoff/pending lists each with its figure). No repair pass after
+detailed routing has been made yet. RTL freeze is not declared, and revision
+B is not started. The cell count is well above the requirements' estimate
+(doc/spec.rst, section 6.1), and P is fixed at 2 in the RTL.
 
 ## Tools
 
@@ -63,6 +81,8 @@ floorplan check and its self-test, `signoff run --early` on the placed
 database, and the project's own netlist checks with their self-tests: a scan
 shift simulation through all 8 chains of the placed netlist and a four-state
 simulation in which no control output is unknown after reset. Other targets: `make cases` regenerates tests/cases from the model,
-`make synth`, `make place`.
+`make synth`, `make place`, `make final` (routed database and GDS), and
+`make signoff` (the whole sign-off run and the project's checks on the final
+layout, several hours).
 
 `build/` holds every result and may be a link to a cache folder.
