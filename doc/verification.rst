@@ -93,3 +93,23 @@ The following are not tested by the bench: gate-level simulation (no final
 netlist yet), the scan chains in shift mode, a STATUS set and clear in the
 same cycle at the top level (tested in a unit bench only), BIST failure
 reporting for macros other than cb0 and cb1, and revision B.
+
+5 Known weaknesses
+==================
+
+The following weaknesses were found by the model's checks and by reading the
+design. They are listed here and not fixed.
+
+- The FFT's twiddle product rounds toward minus infinity (specification,
+  section 2.8). The bias grows over the stages to about 52 output LSBs at a
+  block exponent of 0 (the orthogonal case) and 24 at an exponent of 2.
+  Rounding to nearest would remove it at the cost of one constant in each
+  product sum.
+- The start vector of the power iteration is only guaranteed when the
+  dominant eigenvector holds more than three quarters of the trace
+  (specification, section 2.6), so thresholds below 0xC000 can miss an
+  interferer.
+- Nothing in hardware checks that the projection reads a different chirp
+  buffer from the one the ingress writes. That rests on the fixed schedule.
+- The FFT-start margin at the admission boundary is 2 cycles and depends on
+  the FFT's remaining-cycle flag as written.
