@@ -32,7 +32,8 @@ antenna                                fail      1 net at ratio 222.7 on Metal2
 power                                  pass      57.8 mW on the workload
 ir                                     pass      0.17% (2.0 mV) at the modelled feed points
 lvs                                    pass      SRAM macros as black boxes
-drc                                    open      still running at the time of writing
+drc                                    open      front, back, wells and extra parts 1, 2, 3, 5:
+                                                 no marker; extra parts 0 and 4 unfinished
 rtl                                    open      still running at the time of writing
 =====================================  ========  =================================================
 

@@ -35,8 +35,8 @@ block is **not signed off**: the open items stand in signoff/pending.
 | Static IR drop | 3% per rail | 0.17% (2.0 mV) | sign-off `ir` |
 | Power, workload | | 57.8 mW | sign-off `power` |
 | LVS | clean | clean | sign-off `lvs` |
-| DRC | clean | see signoff/pending | sign-off `drc` |
-| Equivalence, structure, crossings, size | pass | pass | sign-off logic checks |
+| DRC | clean, no waiver | front-end, back-end, well and four of six extra-rule parts: no marker; two extra-rule parts unfinished | sign-off `drc`, run 007 |
+| Equivalence, structure, crossings, size | pass | pass; the RTL comparison (`rtl`) unfinished | sign-off logic checks, run 007 |
 | Gate-level simulation | every run passes | 24 of 24 | sign-off `gatesim` |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass | sign-off `coverage`, `mutants` |
 | Cells | about 31,000 (estimate) | 56,356 after synthesis | run 001, doc/spec.rst section 6.1 |
