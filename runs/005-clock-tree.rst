@@ -54,20 +54,28 @@ estimated from placement. Setup is read at the slow corner with the test
 controls free, hold at both corners. Lead is the mean clk_dsp register
 arrival minus the arrival at each SRAM clock pin.
 
-=============================  ==============  ============
+=============================  ==============  ==============
 Figure                         Before repair   After repair
-=============================  ==============  ============
+=============================  ==============  ==============
 Setup WNS, slow                -1.507 ns       0.051 ns
 Setup TNS, slow                -378.56 ns      0.00 ns
 Hold WNS, slow                 -0.179 ns       0.230 ns
 Hold WNS, fast                 -0.214 ns       0.053 ns
+=============================  ==============  ==============
+
+The clock figures were the same before and after repair. They are listed
+below.
+
+=============================  ================================
+Figure                         Value
+=============================  ================================
 clk_dsp latency, slow          3.117 to 3.590 ns (mean 3.358)
 clk_dsp latency, fast          1.706 to 2.042 ns (mean 1.853)
 hclk latency, slow             0.610 to 0.746 ns (mean 0.730)
 SRAM clock lead, slow          1.070 to 1.106 ns (mean 1.085)
 SRAM clock lead, fast          0.470 to 0.500 ns (mean 0.482)
 Largest clock leaf             7 sinks
-=============================  ==============  ============
+=============================  ================================
 
 ``report_clock_skew`` gives 1.99 ns for clk_dsp. That figure pairs a
 register with a clock gate's clock pin, which the tree reaches 1.7 ns

@@ -91,7 +91,7 @@ Hold WNS, slow                      0.245 ns            0.149 ns
 Hold WNS, fast                      0.019 ns            -0.034 ns
 clk_dsp latency, slow               3.104 to 3.614 ns   2.420 to 2.899 ns
 clk_dsp latency, fast               1.630 to 1.969 ns   1.137 to 1.436 ns
-Overflow                            0                   
+Overflow                            0
 Router violations                                       0
 Antenna violations                  0                   1
 Standard cells, without fill        70,339              70,365
@@ -116,10 +116,12 @@ which the placement estimate had not shown.
 Changes after this run
 ----------------------
 
-Global route now runs ``repair_design`` ahead of timing repair, and repairs
-hold to a margin of 0.1 ns. Detailed route repeats antenna repair for up to
-three rounds. None of these changes was in the flow that made this layout.
+The clock tree stage now gives every clock sink more than 200 um from its
+driver a buffer of its own (25 sinks on this tree). Global route runs
+``repair_design`` ahead of timing repair and repairs to margins of 0.2 ns
+for setup and 0.1 ns for hold. Detailed route repeats antenna repair for up
+to three rounds. None of these changes was in the flow that made this
+layout.
 
-Not checked: sign-off (``signoff run signoff/rim.toml``, started on this
-layout), timing in shift mode, the corners' own extraction rules, KLayout
-DRC and LVS of the GDS, and IR drop.
+Sign-off of this layout is recorded in run 007. Not checked here: the
+strict antenna deck on the GDS.

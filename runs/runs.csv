@@ -9,3 +9,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,std_cell_
 006a,2026-12-24,54c703a+,groute,-0.482,-23.512,0.019,0,,4324446,1002311,70339,global-route parasitics; no repair_design at this stage
 006b,2026-12-24,bba9774+,final,-0.308,-1.513,-0.034,0,0,4324446,1002452,70365,extracted with nominal rules; 1 antenna violation; fill cells not counted
 007,2026-12-25,9fac1c9,signoff,-0.805,-10.47,-0.021,0,open,4324446,1002452,70365,sign-off by groups; slack clocks electrical antenna fail; ir 0.17%; lvs pass; drc open
+008,2026-12-25,33c6eba,final,-0.514,-3.146,-0.018,0,0,4324446,1010184,70777,extracted with nominal rules; sign-off setup -1.062 (80 endpoints) hold -0.006; antenna 0; fill cells not counted

@@ -12,34 +12,33 @@ and an AHB-Lite register file on a 100 MHz clock.
 
 ## Targets and results
 
-The figures below come from commit 9fac1c9 (layout of runs 004 to 006) and
-from `signoff run signoff/rim.toml` on that layout, run by groups of checks
-(`--only`), since a whole run did not finish in the time available. The
-block is **not signed off**: the open items stand in signoff/pending.
+The figures below come from the routed layout of run 008 (commit 33c6eba's
+flow) and one whole `signoff run signoff/rim.toml` on it, whose verdict was
+SIGNOFF FAIL only through the open rows of signoff/pending and stale rows
+that this commit removes (runs/008-second-route.rst). The block is **not
+signed off**.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained rate | one bin per 4,400 cycles | 4,400 cycles | bench run `workload` |
 | Latency, last input beat to first output beat | constant, at most 6,500 cycles | 5,648 in every run, spread 0 | every bench run within the backpressure limit |
 | Placed timing, slow corner, func | WNS -0.42 ns or better | +0.054 ns, ideal clocks | run 004 |
-| clk_dsp setup, slow (1.08 V, 125 C), func, routed | 8.333 ns, uncertainty 0.25 ns, 5% OCV | **-0.805 ns**, 28 endpoints | sign-off `slack`, run 006 |
-| Hold, fast corner, both modes | 0 ns or better | **-0.021 ns**, 1 endpoint | sign-off `slack`, run 006 |
-| hclk, shift mode, other corners | | met | sign-off `slack`, run 006 |
-| Clock-pin slew, typical | 150 ps | **325 ps** at 2 of 5,487 pins | sign-off `clocks` |
-| Slew and capacitance limits | Liberty and SDC | **54 and 18 pins over** at slow | sign-off `electrical` |
-| SRAM clock lead over register leaves (DR-7) | about 1.0 ns at slow | 1.07 to 1.11 ns | run 005 |
-| Clock-tree leaves (DR-5) | at most 7 sinks | 7 at most | run 005 |
+| clk_dsp setup, slow (1.08 V, 125 C), routed | 8.333 ns, uncertainty 0.25 ns, 5% OCV | **-1.062 ns**, 80 endpoints | sign-off `slack`, run 008 |
+| Hold, fast corner, both modes | 0 ns or better | **-0.006 ns**, 1 endpoint | sign-off `slack`, run 008 |
+| Clock-pin slew, typical | 150 ps | 79 ps | sign-off `clocks`, run 008 |
+| Slew and capacitance limits | Liberty and SDC | **29 and 18 pins over** at slow | sign-off `electrical`, run 008 |
+| SRAM clock lead over register leaves (DR-7) | about 1.0 ns at slow | 0.73 to 1.05 ns | run 008 |
+| Clock-tree leaves (DR-5) | at most 7 sinks | 7 at most | runs 005, 008 |
 | Outline | 2:1, long axis east-west, 52% | 2,941.0 x 1,470.4 um core | run 004, `scripts/check_floorplan.py` |
 | Routing | Metal1 to Metal5, no TopMetal2 | 0 router violations, no open or short | sign-off `routing` |
-| Antennas | none | **1 net** at ratio 222.7 | sign-off `antenna` |
-| Static IR drop | 3% per rail | 0.17% (2.0 mV) | sign-off `ir` |
-| Power, workload | | 57.8 mW | sign-off `power` |
-| LVS | clean | clean | sign-off `lvs` |
-| DRC | clean, no waiver | front-end, back-end, well and four of six extra-rule parts: no marker; two extra-rule parts unfinished | sign-off `drc`, run 007 |
-| Equivalence, structure, crossings, size | pass | pass; the RTL comparison (`rtl`) unfinished | sign-off logic checks, run 007 |
-| Gate-level simulation | every run passes | 24 of 24 | sign-off `gatesim` |
+| Antennas | none | none | sign-off `antenna` |
+| Static IR drop | 3% per rail | 0.16% | sign-off `ir` |
+| Power, workload | | 58.1 mW | sign-off `power` |
+| DRC and LVS | clean, no waiver | clean, main and extra rules | sign-off `drc`, `lvs` |
+| Equivalence, RTL comparison, structure, crossings | pass | pass | sign-off logic checks |
+| Gate-level simulation | every run passes | pass | sign-off `gatesim` |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass | sign-off `coverage`, `mutants` |
-| Cells | about 31,000 (estimate) | 56,356 after synthesis | run 001, doc/spec.rst section 6.1 |
+| Cells | about 31,000 (estimate) | 56,356 after synthesis, 70,777 placed | run 001, run 008 |
 
 ## Status
 
@@ -51,9 +50,8 @@ the RTL and on the netlists), coverage and mutants, constraints for `func` and
 `shift`, and the flow from synthesis to a routed layout and GDS, with scan in
 8 chains and the project's own scan, reset and clock-lead checks.
 
-Open: setup and hold after routing, clock-pin slew, slew and capacitance at
-the SRAM inputs and a few heavy nets, one antenna net, and whatever the DRC
-run finds (signoff/pending lists each with its figure). No repair pass after
+Open: setup and hold after routing, and slew and capacitance at the SRAM
+inputs and a few heavy nets (signoff/pending lists each with its figure). No repair pass after
 detailed routing has been made yet. RTL freeze is not declared, and revision
 B is not started. The cell count is well above the requirements' estimate
 (doc/spec.rst, section 6.1), and P is fixed at 2 in the RTL.
