@@ -7,6 +7,7 @@ SHELL         := /bin/bash
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 SIGNOFF_OUT   = build/signoff
 
 include flow/flow.mk
@@ -57,7 +58,7 @@ power-sources-check: $(RIM_BUILD)/4_pdn.odb
 # The project's checks run whatever the verdict, and the target fails if the
 # run or any check does.
 signoff: final power-sources-check
-	status=0; $(SIGNOFF) run signoff/rim.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rim || status=$$?; \
+	status=0; $(SIGNOFF) run signoff/rim.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rim || status=$$?; \
 	$(MAKE) final-checks && exit $$status
 
 final-checks: final

@@ -128,8 +128,14 @@ dict for {macro iterms} $pins_of {
     lappend macro_sinks [list $name $x $y $iterms]
 }
 
-# Tree by recursive bisection of the macro buffers along the wider side,
-# with a driver at each group's centre
+# Tree by recursive bisection of the macro buffers, with a driver at each
+# group's centre. A group splits into columns first and splits along y only
+# once it is one column, so the drivers stay in the macro-free middle band
+# and no branch crosses a macro. Split along the wider side, as run 009 did,
+# the west group {cb0 cb1 fw0 fw1} split north-south, its drivers stood in
+# line with the cb macros, and the routed nets detoured around them: 1,269 um
+# for a 600 um estimate at macro_clock_root_0. The west macros then lost up
+# to 0.3 ns of lead against the east ones after routing.
 proc build_macro_tree {sinks name input_net} {
     set xs {}
     set ys {}
@@ -149,8 +155,7 @@ proc build_macro_tree {sinks name input_net} {
     }
     set net [add_clock_buffer $name sg13g2_buf_16 $x $y $input_net]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set sorted [lsort -real -index [expr {$width > 50 ? 1 : 2}] $sinks]
     set half [expr {[llength $sorted] / 2}]
     build_macro_tree [lrange $sorted 0 [expr {$half - 1}]] ${name}_0 $net
     build_macro_tree [lrange $sorted $half end] ${name}_1 $net
@@ -167,12 +172,17 @@ puts "Macro tree: [llength $macro_sinks] macros, root at [lmap value [$root getL
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Delay cells ahead of the macro tree root bring the lead of the SRAM clock
-# pins on the register leaves below 1.25 ns at the slow corner on placement
-# estimates, each cell taking off about 0.25 ns. Routing cut the lead of the west macros by up to
-# 0.3 ns, and the lead must cover the SRAM hold on DIN (up to 1.05 ns) and
-# ADDR (0.85 ns). The setup of paths into the SRAMs pays for it.
-set lead_limit  1.25
+# Delay cells ahead of the macro tree root bring the mean lead of the SRAM
+# clock pins on the register leaves below 1.0 ns at the slow corner on
+# placement estimates, each cell taking off about 0.29 ns. In run 009 the
+# macros whose branches did not detour came out of routing 0.11 to 0.13 ns
+# further ahead than this estimate (1.153-1.177 ns here, 1.265-1.307 ns on
+# the extracted layout), so a lead just under 1.0 ns here lands near the
+# 1.0 ns that the design review asks for. On run 009's placement this gave
+# leads of 0.956 to 1.028 ns on each macro's own registers, with the SRAM
+# hold met by at least 0.389 ns at slow and 0.136 ns at fast. The SRAM read
+# paths, which had over 1.0 ns of slack at 1.3 ns of lead, pay for the lead.
+set lead_limit  1.0
 set delay_cells 0
 while 1 {
     lassign [macro_lead slow] mean leads

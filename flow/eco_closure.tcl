@@ -14,15 +14,17 @@ file mkdir $reports
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-read_corner_spefs $build/$round.spef
-
 # ============================================================================
 # Violations
 # ============================================================================
 
 # repair_design judges a routed net by its Steiner estimate, which misses the
 # detours around the macros, so the misses of the extracted layout are
-# listed here and mended one pin at a time.
+# listed here and mended one pin at a time. The list is taken on the
+# extraction with 3% more capacitance, so that a pin within about 3% of its
+# limit is mended too: this stage's own rerouting moves the coupling of the
+# nets beside the ones it changes.
+read_corner_spefs_with_margin $build/$round.spef 0.03
 report_check_types -max_slew -max_capacitance -violators > $reports/${round}_before.txt
 set report [open $reports/${round}_before.txt]
 set violators {}
@@ -33,7 +35,8 @@ foreach line [split [read $report] \n] {
     }
 }
 close $report
-puts "Pins over their slew or capacitance limit: [llength $violators]"
+puts "Pins over their slew or capacitance limit with 3% more capacitance: [llength $violators]"
+read_corner_spefs $build/$round.spef
 
 # ============================================================================
 # Snapshot

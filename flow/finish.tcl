@@ -81,5 +81,17 @@ report_checks -path_delay min -corner fast -group_path_count 10 > $reports/final
 puts [format "Final: setup WNS %.3f TNS %.3f ns at slow, hold WNS %.3f ns at slow, %.3f ns at fast" \
           [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
           [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
-puts "Final: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+# sta::max_capacitance_violation_count read 0 on run 009's final layout while
+# report_check_types listed fw0/u_ram/A_DOUT[22] at -0.00 pF, so the pins
+# over their limits are counted from the report.
+report_check_types -max_slew -max_capacitance -violators > $reports/final_electrical.txt
+set electrical [open $reports/final_electrical.txt]
+set over 0
+foreach line [split [read $electrical] \n] {
+    if {[string match {*(VIOLATED)} $line]} {
+        incr over
+    }
+}
+close $electrical
+puts "Final: $over pins over their slew or capacitance limit (reports/final_electrical.txt)"
 puts "Antenna violations: [check_antennas -report_file $reports/final_antennas.txt]"

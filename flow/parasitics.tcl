@@ -28,3 +28,23 @@ proc read_corner_spefs {nominal} {
         read_spef -corner $corner [file rootname $nominal]_$corner.spef
     }
 }
+
+# The scaled extraction with every capacitance raised by a further margin,
+# read at both corners. The closure stage searches it for pins near their
+# limits: in run 009 a pin that this extraction put just under its limit read
+# 64.01 fF against 64 fF at sign-off, once neighbouring nets had been rerouted.
+proc read_corner_spefs_with_margin {nominal margin} {
+    foreach corner {slow fast} {
+        set source [open [file rootname $nominal]_$corner.spef]
+        set text [read $source]
+        close $source
+        if {![regexp {\n\*C_UNIT ([0-9.]+) PF\n} $text -> unit]} {
+            error "parasitics.tcl: no capacitance unit in [file rootname $nominal]_$corner.spef"
+        }
+        regsub {\n\*C_UNIT [0-9.]+ PF\n} $text [format "\n*C_UNIT %.4f PF\n" [expr {$unit * (1.0 + $margin)}]] text
+        set target [open [file rootname $nominal]_${corner}_margin.spef w]
+        puts -nonewline $target $text
+        close $target
+        read_spef -corner $corner [file rootname $nominal]_${corner}_margin.spef
+    }
+}
