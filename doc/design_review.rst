@@ -50,7 +50,7 @@ The findings are listed below.
      - serious
      - Clock leaves built to the fanout limit of 8 leave no slot for revision B's flop
      - Leaves of at most 7 sinks, and the ECO counts its buffers
-     - Clock tree reports of runs 005, 008 and 009, largest leaf 7 sinks (passes); the revision B sign-off is not run yet
+     - Clock tree reports of runs 005, 008, 009 and 010, largest leaf 7 sinks (passes); the revision B sign-off is not run yet
    * - DR-6
      - serious
      - Only the last beat was throttled, so latency varied with the DMA's pace
@@ -60,7 +60,7 @@ The findings are listed below.
      - serious
      - Macro DIN hold of up to 1.05 ns misses by 0.30 ns with a 0.4 ns clock lead
      - Macro clocks lead the register leaves by about 1.0 ns, and hold repair covers the rest
-     - Sign-off hold of runs 008 and 009 at slow and fast (passes, SRAM hold met by at least 0.665 ns at slow and 0.257 ns at fast in run 009); the clock lead check passes on run 008 and fails on run 009, where fw3 leads by 1.307 ns against its 1.30 ns bound
+     - Sign-off hold of runs 009 and 010 at slow and fast (passes); the clock lead check passes on runs 008 and 010 and fails on run 009, where fw3 led by 1.307 ns against its 1.30 ns bound. Run 010: leads 1.071 to 1.126 ns at slow, SRAM hold met by at least 0.468 ns at slow and 0.240 ns at fast
    * - DR-8
      - serious
      - The multipliers alone exceed the cell estimate

@@ -493,8 +493,11 @@ The clock tree of clk_dsp has a trunk from the south pin to the die centre
 and leaves of at most 7 sinks, one below Liberty's fanout limit of 8, so any
 leaf can take one more flip-flop in an ECO. The SRAM macro clock pins lead
 the register leaves by about 1.0 ns at the slow corner, because macro DIN
-needs up to 1.05 ns of hold and ADDR up to 0.85 ns there. hclk has its own
-small tree in the north-west corner.
+needs up to 1.05 ns of hold and ADDR up to 0.85 ns there. The macro clock
+pins have a tree of their own, tapped where the trunk ends: it splits the
+macros into columns before rows, so that its drivers stand in the
+macro-free band across the middle of the core, and delay cells at its root
+set the lead. hclk has its own small tree in the north-west corner.
 
 6.6 RTL freeze
 --------------

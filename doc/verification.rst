@@ -89,10 +89,13 @@ at 0
 4 Not covered
 =============
 
-The following are not tested by the bench: gate-level simulation (no final
-netlist yet), the scan chains in shift mode, a STATUS set and clear in the
-same cycle at the top level (tested in a unit bench only), BIST failure
-reporting for macros other than cb0 and cb1, and revision B.
+The following are not tested by the bench: the scan chains in shift mode,
+a STATUS set and clear in the same cycle at the top level (tested in a unit
+bench only), BIST failure reporting for macros other than cb0 and cb1, and
+revision B. The scan chains are flushed instead by the project's scan shift
+simulation on the final netlist (``make final-checks``), and sign-off's
+``gatesim`` runs the bench on the final netlist (run 010: 24 of 24 items
+pass).
 
 5 Known weaknesses
 ==================

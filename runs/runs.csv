@@ -14,3 +14,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,std_cell_
 009b,2026-12-25,b3fec98,droute,-0.244,-0.392,-0.002,0,0,4324446,,,extracted and scaled as sign-off; 21 slew and 4 capacitance misses
 009c,2026-12-25,b3fec98,eco,0.088,0.000,0.053,0,0,4324446,,,after two routed repair rounds; 16 slew and 3 capacitance misses
 009d,2026-12-25,195b65e,final,0.118,0.000,0.051,0,0,4324446,1014398,,closure stage; 0 slew capacitance fanout and antenna misses; fill cells not counted
+010a,2026-12-25,b31a2c3,groute,-0.922,-329.799,0.076,0,,4324446,,,clean clone; macro tree split by columns; lead two delay cells; after repair
+010b,2026-12-25,b31a2c3,droute,-0.589,-3.414,-0.017,0,0,4324446,,,extracted and scaled as sign-off; 25 slew and 4 capacitance misses
+010c,2026-12-25,b31a2c3,eco,-0.285,-0.616,0.048,0,0,4324446,,,after repair round 1 routed; 17 slew and 3 capacitance misses
+010d,2026-12-25,b31a2c3,final,0.037,0.000,0.051,0,0,4324446,1015104,71627,closure with 3% capacitance margin; sign-off PASS setup 0.037 hold 0.051; SRAM lead 1.071-1.126 ns
