@@ -92,3 +92,8 @@ max    = 0
 figure = "latency_spread_over_runs"
 value  = "bench_max_latency_cycles - bench_min_latency_cycles"
 max    = 0
+
+# Outline at 52% utilization, frozen with the RTL: die 2,961.12 x 1,493.10 um
+[[goal]]
+figure = "die_area_um2"
+max    = 4421300
