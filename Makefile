@@ -13,6 +13,9 @@ SIGNOFF_OUT   = build/signoff
 include flow/flow.mk
 include flow/checks.mk
 include flow/backend.mk
+include flow/revb.mk
+include flow/eco.mk
+include flow/views.mk
 
 .PHONY: ci test-model cases function power-sources power-sources-check signoff final-checks
 

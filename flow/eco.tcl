@@ -7,6 +7,7 @@ set stage_input $::env(ECO_INPUT)
 set round [file rootname $::env(ECO_OUTPUT)]
 source $::env(RIM_ROOT)/flow/setup.tcl
 source $::env(RIM_ROOT)/flow/parasitics.tcl
+source $::env(RIM_ROOT)/flow/eco_common.tcl
 
 set reports $build/reports
 file mkdir $reports
@@ -37,101 +38,30 @@ report_stage "Routed"
 # Snapshot
 # ============================================================================
 
-set block [ord::get_db_block]
-
-proc net_signature {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
-    }
-    return [lsort $pins]
-}
-
-set signatures [dict create]
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set signatures [$net getName] [net_signature $net]
-    }
-}
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+eco_snapshot
 
 # ============================================================================
 # Repair
 # ============================================================================
-
-set_routing_layers -signal $::env(RIM_MIN_SIGNAL_LAYER)-$::env(RIM_MAX_SIGNAL_LAYER) \
-    -clock $::env(RIM_MIN_SIGNAL_LAYER)-$::env(RIM_MAX_SIGNAL_LAYER)
-set_global_routing_layer_adjustment Metal2        0.65
-set_global_routing_layer_adjustment Metal3        0.50
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # Nets that repair_design adds carry no wire in its estimate, so its
 # weakest buffer came out driving a millimetre of routed wire at 2.4 ns of
 # slew. The weakest buffer is kept out.
 set_dont_use [get_lib_cells */sg13g2_buf_1]
 
-global_route -start_incremental
+eco_start_incremental
 repair_design -slew_margin 20 -cap_margin 15
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 report_stage "Repaired"
 
-# Only new and resized cells move in legalization
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# The router keeps the wires of nets whose pins neither changed nor moved
-set rerouted 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net isSpecial] || ![dict exists $signatures $name]} {
-        continue
-    }
-    if {[dict get $signatures $name] ne [net_signature $net]} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr rerouted
-    }
-}
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $rerouted nets to reroute"
-
-global_route -end_incremental -congestion_report_file $reports/${round}_congestion.rpt
+eco_legalize
+eco_release_changed_nets $reports/${round}_congestion.rpt
 
 # ============================================================================
 # Detailed route
 # ============================================================================
 
-set route_options [list \
-    -output_drc            $reports/${round}_drc.rpt \
-    -droute_end_iter       30 \
-    -drc_report_iter_step  10 \
-    -verbose               1]
-
-detailed_route {*}$route_options
-
-set rounds 0
-while {[check_antennas -report_file $reports/${round}_antennas.txt] && $rounds < 3} {
-    repair_antennas sg13g2_antennanp -iterations 1
-    detailed_route {*}$route_options
-    incr rounds
-}
+eco_detail_route $reports/$round
 
 write_db $build/$::env(ECO_OUTPUT)

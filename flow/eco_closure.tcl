@@ -7,6 +7,7 @@ set stage_input $::env(ECO_INPUT)
 set round [file rootname $::env(ECO_OUTPUT)]
 source $::env(RIM_ROOT)/flow/setup.tcl
 source $::env(RIM_ROOT)/flow/parasitics.tcl
+source $::env(RIM_ROOT)/flow/eco_common.tcl
 
 set reports $build/reports
 file mkdir $reports
@@ -21,10 +22,11 @@ unset_case_analysis [get_ports test_mode]
 # repair_design judges a routed net by its Steiner estimate, which misses the
 # detours around the macros, so the misses of the extracted layout are
 # listed here and mended one pin at a time. The list is taken on the
-# extraction with 3% more capacitance, so that a pin within about 3% of its
+# extraction with 10% more capacitance, so that a pin within 10% of its
 # limit is mended too: this stage's own rerouting moves the coupling of the
-# nets beside the ones it changes.
-read_corner_spefs_with_margin $build/$round.spef 0.03
+# nets beside the ones it changes. A trial that listed with 3% left two pins
+# over after its reroute of 141 nets (a buf_1 net from 0.290 to 0.308 pF).
+read_corner_spefs_with_margin $build/$round.spef 0.10
 report_check_types -max_slew -max_capacitance -violators > $reports/${round}_before.txt
 set report [open $reports/${round}_before.txt]
 set violators {}
@@ -35,46 +37,20 @@ foreach line [split [read $report] \n] {
     }
 }
 close $report
-puts "Pins over their slew or capacitance limit with 3% more capacitance: [llength $violators]"
+puts "Pins over their slew or capacitance limit with 10% more capacitance: [llength $violators]"
 read_corner_spefs $build/$round.spef
 
 # ============================================================================
 # Snapshot
 # ============================================================================
 
-set block [ord::get_db_block]
-
-proc net_signature {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
-    }
-    return [lsort $pins]
-}
-
-set signatures [dict create]
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set signatures [$net getName] [net_signature $net]
-    }
-}
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+eco_snapshot
 
 # ============================================================================
 # Drivers
 # ============================================================================
 
-set_routing_layers -signal $::env(RIM_MIN_SIGNAL_LAYER)-$::env(RIM_MAX_SIGNAL_LAYER) \
-    -clock $::env(RIM_MIN_SIGNAL_LAYER)-$::env(RIM_MAX_SIGNAL_LAYER)
-set_global_routing_layer_adjustment Metal2        0.65
-set_global_routing_layer_adjustment Metal3        0.50
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -start_incremental
-
+eco_start_incremental
 
 # A driver over its limit takes the next drive strength of its cell, or else
 # a buffer beside it for all its loads.
@@ -188,11 +164,36 @@ puts "ECO pins: $resized drivers resized, $buffered buffers inserted"
 # Timing
 # ============================================================================
 
-# In run 009, slack claimed by a repair round that changed 56 nets came out
-# 0.23 ns lower once they were routed, and held for a round that changed 13.
-# This round changes few nets, and repairs to a margin of 0.1 ns.
+# Placement repair left weakest-strength gates and buffers on nets that
+# routing made long (run 010's worst path: a buf_1 into 193 fF at 1.2 ns of
+# slew, then a mux2_1 into 230 fF). A gate near the critical paths with a slow
+# edge takes the next drive strength before the path repair, so that its
+# delay holds when neighbouring wires move.
+set weak_drivers 0
+foreach inst [get_cells *] {
+    set master [get_property $inst ref_name]
+    if {[string match *sdfrb* $master] || [string match *fill* $master] || [string match *antenna* $master]} {
+        continue
+    }
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction==output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack eq "INF" || $slack > 0.5 || [get_property $pin slew_max] < 0.6} {
+            continue
+        }
+        set cell [stronger_cell $master]
+        if {$cell ne ""} {
+            replace_cell $inst $cell
+            incr weak_drivers
+        }
+    }
+}
+puts "Weak drivers on near-critical paths resized: $weak_drivers"
+
+# Run 010's closure claimed +0.112 ns and its routed layout gave +0.037 ns at
+# sign-off, so the reroute of 35 nets cost 0.075 ns. The margin of 0.2 ns
+# leaves 0.1 ns at sign-off for a loss of that size.
 set_dont_use [get_lib_cells */sg13g2_buf_1]
-repair_timing -setup -setup_margin 0.10 -repair_tns 100
+repair_timing -setup -setup_margin 0.20 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 puts [format "Repaired: setup WNS %.3f TNS %.3f ns at slow, hold WNS %.3f ns at slow, %.3f ns at fast" \
           [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
@@ -202,52 +203,8 @@ puts [format "Repaired: setup WNS %.3f TNS %.3f ns at slow, hold WNS %.3f ns at 
 # Legalization and routing
 # ============================================================================
 
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-set rerouted 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net isSpecial] || ![dict exists $signatures $name]} {
-        continue
-    }
-    if {[dict get $signatures $name] ne [net_signature $net]} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr rerouted
-    }
-}
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $rerouted nets to reroute"
-
-global_route -end_incremental -congestion_report_file $reports/${round}_congestion.rpt
-
-set route_options [list \
-    -output_drc            $reports/${round}_drc.rpt \
-    -droute_end_iter       30 \
-    -drc_report_iter_step  10 \
-    -verbose               1]
-
-detailed_route {*}$route_options
-
-set rounds 0
-while {[check_antennas -report_file $reports/${round}_antennas.txt] && $rounds < 3} {
-    repair_antennas sg13g2_antennanp -iterations 1
-    detailed_route {*}$route_options
-    incr rounds
-}
+eco_legalize
+eco_release_changed_nets $reports/${round}_congestion.rpt
+eco_detail_route $reports/$round
 
 write_db $build/$::env(ECO_OUTPUT)
