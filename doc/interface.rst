@@ -106,6 +106,32 @@ Backpressure keeps the constant latency while ``m_axis_tready`` is low for at
 most 3,500 cycles in total during one range bin's output. Beyond that no
 data is lost, and later bins are delayed (specification, section 4.4).
 
+3.1 Uncorrectable chirp-buffer words
+------------------------------------
+
+Each chirp is held in the chirp buffer as two SEC-DED words, channels 0 and 1
+in one and channels 2 and 3 in the other (specification, section 2.2). A
+word with a single error is corrected and counted in ECC_COUNT bits 15:0 in
+both revisions. What is seen for a word that cannot be corrected is listed
+below.
+
+=============================  ==========================================  ==========================================
+Seen at                        Revision A                                  Revision B
+=============================  ==========================================  ==========================================
+``m_axis_tdata`` and the       computed with the word's two samples as     computed with both samples of the word
+block exponents                read                                        set to 0 ahead of the projection
+ECC_COUNT bits 31:16           incremented once for the word               incremented once for the word
+STATUS.ECC_DOUBLE              set                                         set
+``irq``                        high while ECC_DOUBLE and its enable are    high while ECC_DOUBLE and its enable are
+                               set                                         set
+=============================  ==========================================  ==========================================
+
+In both revisions every other sample of the bin is used as decoded, and the
+cancel flag and the latency are those of the same bin without the error,
+because the cancel decision is made from the samples as they arrive at the
+port. The output values of each revision are given in the specification,
+section 8.
+
 4 Registers
 ===========
 

@@ -106,7 +106,7 @@ p       s                            Outcome
 
 An uncorrectable word passes both samples to the projection as read, and
 counts as a double error (revision A). Revision B zeroes both samples of such
-a word instead (section 10).
+a word instead (section 8).
 
 2.3 Covariance
 --------------
@@ -537,13 +537,32 @@ is idle.
 8 Revision B
 ============
 
-Revision A passes both samples of an uncorrectable chirp-buffer word to the
-projection and counts the word. Revision B zeroes both samples before the
-projection multipliers, so that a corrupted pair cannot smear across the
-spectrum. The change sits between the chirp-buffer capture register and the
-projection multipliers: 56 AND gates on the decoded sample bus, one
-flip-flop that aligns the error flag with the samples, and about 7 buffers
-for the flag's fanout.
+Revisions A and B both ship. They differ only in what the projection takes
+from an uncorrectable chirp-buffer word (section 2.2), so that in revision B
+a corrupted pair cannot smear across the spectrum. The two behaviours are
+listed below.
+
+==========  =================================================  ===============================
+Revision    Projection input x of the word's two channels      ECC_COUNT and STATUS
+==========  =================================================  ===============================
+A           both samples as read                               bits 31:16 count the word once,
+                                                               ECC_DOUBLE is set
+B           0 for both samples, in p and in y alike            as revision A
+            (section 2.7)
+==========  =================================================  ===============================
+
+The chirp's other two channels, in its other word, are used as decoded. In
+revision B an uncancelled bin therefore passes 0 for the two samples to the
+FFT, and a cancelled bin passes -((v\ :sub:`i` t) >>> 14) for them, with t
+formed from the other two channels. The covariance uses the samples as they
+arrive at the port, so the cancel decision and the latency are the same in
+both revisions, while the bin's output beats and block exponents can differ.
+A single error is corrected and counted in both.
+
+The change sits between the chirp-buffer capture register and the projection
+multipliers: 56 AND gates on the decoded sample bus, one flip-flop that
+aligns the error flag with the samples, and about 7 buffers for the flag's
+fanout.
 
 Revision B is made by an ECO on the routed revision A database. Macros,
 clock tree and all other placement stay frozen, at most 150 cells are added

@@ -13,8 +13,9 @@ The reference model (``model/rim_model.py``) implements the arithmetic of the
 specification bit for bit. ``model/gen_cases.py`` writes the stimulus and the
 expected output beats of every case into ``tests/cases``, and
 ``tests/test_model.py`` checks the model itself (SEC-DED, normalization, the
-FFT against numpy, cancellation depth, the full-scale case and the
-orthogonal interferer).
+FFT against numpy, cancellation depth, the full-scale case, the
+orthogonal interferer and the two revisions' handling of an uncorrectable
+word).
 
 The top-level testbench (``tb/rim_tb.sv``) was written from the
 specification and the interface specification, without reading the RTL. It
@@ -28,9 +29,9 @@ access from two edges before to one edge after a BIST_EN change.
 2 Bench runs
 ============
 
-The twelve runs and what they cover are listed below. All pass on the RTL
-(``signoff run signoff/rim.toml --only bench``, 2.4 to 2.7 s of simulation
-in all).
+The twelve runs and what they cover are listed below. All pass on the
+revision A RTL (``signoff run signoff/rim.toml --only design,bench``), and on
+revision B's as section 2.1 describes.
 
 ================  ==========================================================================
 Run               Coverage
@@ -40,8 +41,8 @@ workload          12 bins back to back, ``m_axis_tready`` high; prints ``bin_cyc
 cancel            cancelled and uncancelled bins with sparse input, same latency (DR-6)
 extremes          full-scale negative (DR-12), orthogonal interferer (DR-17), saturation of w,
                   a zero bin, thresholds either side of the decision edge
-ecc               single data-bit, check-bit and double-bit chirp-buffer errors, revision A;
-                  ECC_COUNT, STATUS, IRQ_ENABLE and ``irq``
+ecc               single data-bit, check-bit and double-bit chirp-buffer errors, expected
+                  output of the run's revision; ECC_COUNT, STATUS, IRQ_ENABLE and ``irq``
 backpressure      up to 3,400 low cycles a bin; constant latency, data and TUSER held (DR-3,
                   DR-11)
 overload          a 12,000-cycle stall; every bin exact, bins admitted after the stall at the
@@ -57,12 +58,50 @@ bist              BIST straight after reset (DR-4), refused starts mid-traffic b
                   register (DR-2), a failing BIST with faults in cb0 and cb1
 framing           early ``s_axis_tlast`` and missing ``s_axis_tlast`` (DR-15)
 resets            random start state; both resets at their minimum length, alone and together,
-                  swept over 24 hclk offsets of a configuration round
+                  swept over 24 hclk offsets of a configuration round; FRAMING_COUNT nonzero
+                  before each ``rst_dsp_n``, and no STATUS bit set by its drop to 0
 ================  ==========================================================================
 
 Every run also checks that ``s_axis_tready`` keeps the beat spacing, that a
 last beat is taken within 3 cycles once nothing holds its admission, and
 the AHB-Lite response rules.
+
+2.1 Revisions
+-------------
+
+One testbench serves both revisions. The plusarg ``+revision=B`` selects
+revision B and A is the default. A run accepts only expected files whose
+revision column in ``tests/cases/cases.txt`` holds its own revision, so a
+file of the other revision fails at once. Only the ``ecc`` run differs
+between the revisions. It takes ``ecc.double.out.hex`` for revision A and
+``ecc.double.revb.out.hex`` for revision B, the first two bins of each (one
+cancelled, one not), with word 257 (chirp 128, channels 2 and 3)
+uncorrectable. Every output beat is compared with the model's output for
+the revision, and ECC_COUNT, STATUS and ``irq`` are checked in both.
+
+The model test shows that this comparison tells the right zeroing from the
+wrong ones. Each of the following changes the expected output of the two
+bins: no zeroing, one channel only, the previous or next word as well, and
+zeroing for the product read only or the sample read only. It also shows
+that the revisions differ on exactly the two samples of the word.
+
+Revision B is run from a copy of ``design.json`` that names the patched
+``rim_projection.sv`` (the patch of ``eco/`` applied to a copy of the RTL)
+and adds ``+revision=B`` to every run. The results, and the two runs that
+cross an expectation with the other revision's RTL, are listed below.
+
+============  ===============  ======  ===========================================================
+RTL           Plusarg          Runs    Result
+============  ===============  ======  ===========================================================
+revision A    none             12      pass
+revision B    ``+revision=B``  12      pass
+revision B    none             ecc     fail, ``ecc.double.out.hex`` bin 0: 256 of 256 output
+                                       beats differ
+revision A    ``+revision=B``  ecc     fail, ``ecc.double.revb.out.hex`` bin 0: 256 of 256 output
+                                       beats differ
+============  ===============  ======  ===========================================================
+
+A revision other than A or B fails the run.
 
 3 Coverage and mutants
 ======================
@@ -79,23 +118,44 @@ Survivor                                       Reason
 =============================================  ===================================================
 test enable of an egress clock gate inverted   the gate then stays open in operation, which only
                                                costs power
-``u_cdc_dsp.settle_count[1]`` stuck at 1       the clk_dsp side's settle wait after reset is a
-                                               margin; no test shows its full length is needed
+``u_cdc_dsp.settle_count[1]`` stuck at 1       shortens the clk_dsp side's settle wait after a
+                                               reset, which has no effect at the ports at the
+                                               specified clocks (below)
 ``u_cdc_dsp.ecc_corrected_count[14]`` stuck    needs 16,384 corrected words
 at 0
 ``test_mode`` stuck at 0 in an SRAM wrapper    acts in test mode only, which the bench holds at 0
 =============================================  ===================================================
+
+The ``settle_count`` survivor was run on a copy of the RTL with the bit
+stuck at 1, against all twelve runs after the ``resets`` sweep had been
+extended (48 datapath resets at the minimum length over 24 hclk offsets of a
+configuration round, with a write in flight and FRAMING_COUNT nonzero before
+each). All twelve pass. With the bit stuck the wait is one edge instead of
+three, so the first capture of the configuration word after a reset comes
+one cycle earlier.
+
+The wait keeps the word from being captured while the hclk side answers an
+acknowledge that the reset cut short. At the specified clocks that answer is
+over before the clk_dsp side leaves reset. The hclk side lowers the request
+and raises it again with the new word at most three hclk edges (30 ns) after
+``rst_dsp_n`` falls. The first edge at which the clk_dsp half leaves reset
+comes at least four clk_dsp cycles (33.3 ns) after it, two of minimum reset
+and two of the reset synchronizer. Either wait therefore captures the same,
+settled word, and only the cycle of the first round after a reset moves.
+The interface specification bounds that round (section 4.1) but does not fix
+its cycle, so no check at the ports can tell the two apart. The wait stays
+in the RTL as margin, and the survivor stays listed.
 
 4 Not covered
 =============
 
 The following are not tested by the bench: the scan chains in shift mode,
 a STATUS set and clear in the same cycle at the top level (tested in a unit
-bench only), BIST failure reporting for macros other than cb0 and cb1, and
-revision B. The scan chains are flushed instead by the project's scan shift
+bench only), and BIST failure reporting for macros other than cb0 and cb1.
+The scan chains are flushed instead by the project's scan shift
 simulation on the final netlist (``make final-checks``), and sign-off's
 ``gatesim`` runs the bench on the final netlist (run 010: 24 of 24 items
-pass).
+pass). Revision B's runs of section 2.1 are on RTL only.
 
 5 Known weaknesses
 ==================

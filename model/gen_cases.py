@@ -208,9 +208,9 @@ def variant_revision(beats, settings):
         return run_variant(beats, settings, settings['revision']), settings['revision']
     results = run_variant(beats, settings, 'A')
     other = run_variant(beats, settings, 'B')
-    if model.output_words(results) == model.output_words(other):
-        return results, 'AB'
-    return results, 'A'
+    if model.output_words(results) != model.output_words(other):
+        raise ValueError('revisions A and B differ under %r, so each needs a variant of its own' % settings)
+    return results, 'AB'
 
 
 def share(iteration):

@@ -409,6 +409,23 @@ def check_settings(cancel_enable, threshold, revision, flip):
             raise ValueError('flip address must be 0 to 511 and mask 64 bits')
 
 
+def output_beats(y, cancel):
+    channel_points = []
+    exponents = []
+    shifts = []
+    for c in range(CHANNELS):
+        points, exponent, channel_shifts = fft_channel([chirp[c] for chirp in y])
+        channel_points.append(points)
+        exponents.append(exponent)
+        shifts.append(channel_shifts)
+
+    beats = []
+    for k in range(POINTS):
+        point = bit_reverse(k)
+        beats.append(pack_output([channel_points[c][point] for c in range(CHANNELS)], exponents, cancel))
+    return beats, exponents, shifts
+
+
 def process_bin(beats, cancel_enable=1, threshold=DEFAULT_THRESHOLD, revision='A', flip=None):
     check_settings(cancel_enable, threshold, revision, flip)
     if len(beats) != CHIRPS:
@@ -421,21 +438,7 @@ def process_bin(beats, cancel_enable=1, threshold=DEFAULT_THRESHOLD, revision='A
 
     decoded, single, double = read_chirp_buffer(chirps, revision, flip)
     y = project(decoded, iteration['v'], iteration['w'], iteration['cancel'])
-
-    channel_points = []
-    exponents = []
-    shifts = []
-    for c in range(CHANNELS):
-        points, exponent, channel_shifts = fft_channel([chirp[c] for chirp in y])
-        channel_points.append(points)
-        exponents.append(exponent)
-        shifts.append(channel_shifts)
-
-    out_beats = []
-    for k in range(POINTS):
-        point = bit_reverse(k)
-        out_beats.append(pack_output([channel_points[c][point] for c in range(CHANNELS)],
-                                     exponents, iteration['cancel']))
+    out_beats, exponents, shifts = output_beats(y, iteration['cancel'])
 
     debug = {'acc': acc, 'A': matrix, 'e': matrix_shift, 'iteration': iteration,
              'decoded': decoded, 'y': y, 'exponents': exponents, 'shifts': shifts}

@@ -37,7 +37,8 @@ module rim_tb;
   localparam int    MAX_BEATS         = 8192;
   localparam int    SHOWN_FAILURES    = 20;
   localparam string CASES             = "tests/cases/";
-  localparam string DOUBLE_ERROR_FILE = "ecc.double.out.hex";
+  localparam string DOUBLE_ERROR_A    = "ecc.double.out.hex";
+  localparam string DOUBLE_ERROR_B    = "ecc.double.revb.out.hex";
 
   localparam int BACK_TO_BACK = 0;
   localparam int SPARSE       = 1;
@@ -206,11 +207,28 @@ module rim_tb;
   endfunction
 
   // ==========================================================================
+  // Revision
+  // ==========================================================================
+
+  // Revision B zeroes both samples of an uncorrectable chirp-buffer word.
+  // Only expected files whose revision column holds the run's revision are
+  // accepted.
+  string revision = "A";
+
+  function automatic bit holds_for(string revisions);
+    for (int index = 0; index < revisions.len(); index++)
+      if (revisions.substr(index, index) == revision)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // ==========================================================================
   // Case table
   // ==========================================================================
 
   class case_row;
     string       file;
+    string       revisions;
     int          bin_total;
     logic [15:0] threshold;
     bit          cancel_enable;
@@ -253,7 +271,7 @@ module rim_tb;
     logic [63:0] mask;
     string       line;
     string       file;
-    string       revision;
+    string       revisions;
     string       flip;
     string       cancel;
     string       singles;
@@ -270,13 +288,14 @@ module rim_tb;
       if (line.len() < 3 || line.substr(0, 1) == "//")
         continue;
       fields = $sscanf(line, "%s %d %h %d %s %s %s %s %s",
-                       file, bin_total, threshold, enable, revision, flip, cancel, singles, doubles);
+                       file, bin_total, threshold, enable, revisions, flip, cancel, singles, doubles);
       if (fields != 9) begin
         fail($sformatf("cases.txt: unreadable line: %s", line));
         continue;
       end
       row               = new;
       row.file          = file;
+      row.revisions     = revisions;
       row.bin_total     = bin_total;
       row.threshold     = threshold;
       row.cancel_enable = enable[0];
@@ -392,6 +411,10 @@ module rim_tb;
       return -1;
     end
     row = case_rows[file];
+    if (!holds_for(row.revisions)) begin
+      fail($sformatf("%s is the expected output of revision %s, and this run is of revision %s", file, row.revisions, revision));
+      return -1;
+    end
     if (bin >= row.bin_total) begin
       fail($sformatf("%s has no bin %0d", file, bin));
       return -1;
@@ -499,6 +522,17 @@ module rim_tb;
       beat.chirp = -1;
       source_queue.push_back(beat);
     end
+  endfunction
+
+  // A single beat with s_axis_tlast, discarded as a framing error.
+  function automatic void queue_framing_error();
+    source_beat_t beat;
+    beat.data  = {$urandom, $urandom, $urandom, 16'($urandom)};
+    beat.last  = 1'b1;
+    beat.gap   = 0;
+    beat.plan  = -1;
+    beat.chirp = -1;
+    source_queue.push_back(beat);
   endfunction
 
   function automatic void set_flips(bin_plan plan);
@@ -1244,7 +1278,7 @@ module rim_tb;
     check_irq("after single errors");
 
     ids.delete();
-    add_plans(ids, DOUBLE_ERROR_FILE, 0, 2);
+    add_plans(ids, revision == "B" ? DOUBLE_ERROR_B : DOUBLE_ERROR_A, 0, 2);
     stream_plans(ids, BACK_TO_BACK);
     wait_drained();
     check_counters("after double errors");
@@ -1669,6 +1703,8 @@ module rim_tb;
   // Each point starts a THRESHOLD write and resets at a later hclk cycle.
   // The write must complete within the wait limit of its start or of the
   // reset's end, and a write after the reset must complete and read back.
+  // Before a datapath reset FRAMING_COUNT is made nonzero in the hclk domain,
+  // and its drop to 0 must set no STATUS bit, whatever the phase of the round.
   task automatic sweep_point(int point, bit dsp, bit ahb, logic [15:0] value);
     logic [31:0] data;
     int          waits;
@@ -1677,6 +1713,14 @@ module rim_tb;
     longint      released;
     longint      limit;
     real         phase;
+
+    // Nonzero count ahead of the reset
+    if (dsp) begin
+      queue_framing_error();
+      wait_drained();
+      check_counters($sformatf("sweep point %0d, before the reset", point));
+      clear_status();
+    end
 
     ahb_align();
     started  = ahb_cycle;
@@ -1721,6 +1765,12 @@ module rim_tb;
       fail($sformatf("sweep point %0d: the write after the reset took %0d wait states", point, waits));
     note_write(ADDRESS_THRESHOLD, {16'h0, value}, 3'd2);
     reg_expect(ADDRESS_THRESHOLD, {16'h0, value}, $sformatf("sweep point %0d", point));
+
+    // Counters and STATUS after the drop
+    if (dsp) begin
+      check_counters($sformatf("sweep point %0d, after the reset", point));
+      check_status($sformatf("sweep point %0d, after the reset", point));
+    end
   endtask
 
   // Every value but the last cancels the threshold-edge bin, so the bin
@@ -1830,6 +1880,12 @@ module rim_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     ahb_idle();
+    void'($value$plusargs("revision=%s", revision));
+    if (revision != "A" && revision != "B") begin
+      fail({"unknown revision ", revision});
+      finish_run();
+    end
+    $display("Revision %s", revision);
     read_case_table();
 
     if (!$value$plusargs("test=%s", test)) begin

@@ -383,15 +383,146 @@ def test_case_decisions():
     assert abs(int(below['threshold'], 16) - model.DEFAULT_THRESHOLD) < 0x200
 
 
-def test_revision_b_zeroes_double_error_word():
+# ============================================================================
+# Revisions
+# ============================================================================
+
+# The bench runs the first two bins of each double-error file, one cancelled
+# and one not.
+BENCH_DOUBLE_BINS = 2
+
+
+def double_error_flip():
+    rows = {row['file']: row for row in case_rows()}
+    flip = row_settings(rows['ecc.double.revb.out.hex'])['flip']
+    assert row_settings(rows['ecc.double.out.hex'])['flip'] == flip
+    return flip
+
+
+def as_read(pair, mask):
+    word = model.secded_encode(model.pack_word(*pair)) ^ mask
+    return list(model.unpack_word(word & model.DATA_MASK))
+
+
+def zeroing_failures(clean, revision_a, revision_b, flip):
+    """Revision A passes the uncorrectable word as read, revision B zeroes
+    both of its samples, and every other sample is the clean one in both."""
+    address, mask = flip
+    chirp, half = divmod(address, 2)
+    failures = []
+    for n, samples in enumerate(clean):
+        for pair in range(2):
+            channels = slice(2 * pair, 2 * pair + 2)
+            if (n, pair) == (chirp, half):
+                expected_a = as_read(samples[channels], mask)
+                expected_b = [(0, 0), (0, 0)]
+            else:
+                expected_a = expected_b = samples[channels]
+            if revision_a[n][channels] != expected_a:
+                failures.append('revision A, chirp %d, word %d' % (n, 2 * n + pair))
+            if revision_b[n][channels] != expected_b:
+                failures.append('revision B, chirp %d, word %d' % (n, 2 * n + pair))
+    return failures
+
+
+def test_revisions_differ_on_double_error_word_only():
+    flip = double_error_flip()
+    chirp, half = divmod(flip[0], 2)
+    for beats in case_bins('ecc'):
+        clean = model.process_bin(beats)
+        revision_a = model.process_bin(beats, flip=flip)
+        revision_b = model.process_bin(beats, flip=flip, revision='B')
+        decoded = clean['debug']['decoded']
+        assert as_read(decoded[chirp][2 * half:2 * half + 2], flip[1]) != decoded[chirp][2 * half:2 * half + 2]
+        assert zeroing_failures(decoded, revision_a['debug']['decoded'],
+                                revision_b['debug']['decoded'], flip) == []
+        assert revision_a['out_beats'] != revision_b['out_beats']
+        for result in (revision_a, revision_b):
+            assert (result['ecc_single'], result['ecc_double']) == (0, 1)
+            assert result['cancel'] == clean['cancel']
+
+        for other in (None, (255, 1 << 54), (256, 1 << 59)):
+            same_a = model.process_bin(beats, flip=other)
+            same_b = model.process_bin(beats, flip=other, revision='B')
+            assert same_a['debug']['decoded'] == same_b['debug']['decoded']
+            assert same_a['out_beats'] == same_b['out_beats']
+
+
+def test_zeroing_check_catches_bad_revisions():
+    flip = double_error_flip()
     beats = case_bins('ecc')[0]
-    flip = (257, (1 << 54) | (1 << 13))
-    clean = model.process_bin(beats)['debug']['decoded'][128]
-    revision_a = model.process_bin(beats, flip=flip)['debug']['decoded'][128]
-    revision_b = model.process_bin(beats, flip=flip, revision='B')['debug']['decoded'][128]
-    assert revision_a[:2] == clean[:2] and revision_b[:2] == clean[:2]
-    assert revision_a[2:] != clean[2:]
-    assert revision_b[2:] == [(0, 0), (0, 0)]
+    clean = model.process_bin(beats)['debug']['decoded']
+    revision_a = model.process_bin(beats, flip=flip)['debug']['decoded']
+    revision_b = model.process_bin(beats, flip=flip, revision='B')['debug']['decoded']
+
+    neighbour = zeroed(revision_b, [flip[0] - 1])
+    one_channel = zeroed(revision_a, [flip[0]], (1,))
+
+    assert zeroing_failures(clean, revision_a, neighbour, flip) == ['revision B, chirp 128, word 256']
+    assert zeroing_failures(clean, revision_a, one_channel, flip) == ['revision B, chirp 128, word 257']
+    assert zeroing_failures(clean, clean, revision_b, flip) == ['revision A, chirp 128, word 257']
+
+
+def split_output(beats, product_chirps, sample_chirps):
+    """Output of a bin whose product reads and sample reads see different
+    words. The subtraction never saturates, so y is the projection of the
+    product reads moved by the difference of the two reads."""
+    iteration = model.process_bin(beats)['debug']['iteration']
+    projected = model.project(product_chirps, iteration['v'], iteration['w'], iteration['cancel'])
+    y = [[(p[0] + s[0] - r[0], p[1] + s[1] - r[1]) for p, s, r in zip(out, sample, product)]
+         for out, sample, product in zip(projected, sample_chirps, product_chirps)]
+    return model.output_words([{'out_beats': model.output_beats(y, iteration['cancel'])[0]}])
+
+
+def zeroed(chirps, words, channels=(0, 1)):
+    result = [list(samples) for samples in chirps]
+    for word in words:
+        chirp, half = divmod(word, 2)
+        for channel in channels:
+            result[chirp][2 * half + channel] = (0, 0)
+    return result
+
+
+def test_double_error_files_tell_the_revisions_apart():
+    flip = double_error_flip()
+    word = flip[0]
+    expected_a = model.read_hex(os.path.join(CASE_FOLDER, 'ecc.double.out.hex'), model.OUTPUT_DIGITS)
+    expected_b = model.read_hex(os.path.join(CASE_FOLDER, 'ecc.double.revb.out.hex'), model.OUTPUT_DIGITS)
+    bins = case_bins('ecc')[:BENCH_DOUBLE_BINS]
+    assert [model.process_bin(beats)['cancel'] for beats in bins] == [True, False]
+
+    # Product-read words, sample-read words and channels zeroed
+    wrong = {'not zeroed':          ([], [], (0, 1)),
+             'first channel only':  ([word], [word], (0,)),
+             'second channel only': ([word], [word], (1,)),
+             'previous word too':   ([word - 1, word], [word - 1, word], (0, 1)),
+             'next word too':       ([word, word + 1], [word, word + 1], (0, 1)),
+             'product read only':   ([word], [], (0, 1)),
+             'sample read only':    ([], [word], (0, 1))}
+
+    caught = set()
+    for number, beats in enumerate(bins):
+        lines = slice(number * model.CHIRPS, (number + 1) * model.CHIRPS)
+        assert expected_a[lines] != expected_b[lines]
+
+        revision_a = model.process_bin(beats, flip=flip)['debug']['decoded']
+        right = zeroed(revision_a, [word])
+        assert split_output(beats, right, right) == expected_b[lines]
+        for name, (product_words, sample_words, channels) in wrong.items():
+            product = zeroed(revision_a, product_words, channels)
+            sample = zeroed(revision_a, sample_words, channels)
+            if split_output(beats, product, sample) != expected_b[lines]:
+                caught.add(name)
+
+    assert caught == set(wrong)
+
+
+def test_generator_needs_a_variant_for_each_revision():
+    beats = case_bins('ecc')[0]
+    _, revisions = gen_cases.variant_revision(beats, {'flip': (255, 1 << 54)})
+    assert revisions == 'AB'
+    with pytest.raises(ValueError):
+        gen_cases.variant_revision(beats, {'flip': double_error_flip()})
 
 
 # ============================================================================

@@ -1,0 +1,71 @@
+# ============================================================================
+# revb.mk : revision B sources, synthesis and ECO
+# ============================================================================
+
+REVB_BUILD   ?= build/revb
+REVB_PATCHED  = $(patsubst eco/%.patch,$(REVB_BUILD)/rtl/%.sv,$(wildcard eco/*.patch))
+
+.PHONY: revb-sources revb-synth
+
+# ============================================================================
+# Sources
+# ============================================================================
+
+# Revision A's RTL stays as it is; each patch in eco/ applies to a copy
+$(REVB_BUILD)/rtl/%.sv: rtl/%.sv eco/%.patch
+	mkdir -p $(dir $@)
+	cp rtl/$*.sv $@.new
+	patch --quiet --no-backup-if-mismatch $@.new eco/$*.patch
+	mv $@.new $@
+
+$(REVB_BUILD)/design.json: design.json scripts/revb_design.py $(REVB_PATCHED)
+	python3 scripts/revb_design.py design.json $(REVB_PATCHED) > $@.new
+	mv $@.new $@
+
+revb-sources: $(REVB_BUILD)/design.json
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# Equivalence of the ECO's netlist is proved against this netlist
+revb-synth: revb-sources
+	$(MAKE) synth RIM_BUILD=$(REVB_BUILD) RIM_DESIGN_JSON=$(RIM_ROOT)/$(REVB_BUILD)/design.json
+
+# ============================================================================
+# ECO on revision A's final layout
+# ============================================================================
+
+REVB_STAMPS = $(REVB_BUILD)/stamps
+REVB_LOGS   = $(REVB_BUILD)/logs
+
+REVB_STAGE_eco    = $(STAGE_COMMON) flow/eco_revb.tcl flow/eco_common.tcl $(REVB_BUILD)/start.odb
+REVB_STAGE_finish = $(STAGE_COMMON) flow/finish.tcl flow/cts_measure.tcl flow/parasitics.tcl $(REVB_BUILD)/eco.odb
+REVB_STAGE_gds    = flow/config.mk flow/finish_gds.py $(REVB_BUILD)/final.def
+
+.PHONY: revb-eco revb-final revb-final-checks
+
+$(REVB_STAMPS)/%.sha: FORCE
+	@mkdir -p $(REVB_STAMPS) $(REVB_LOGS)
+	@cat $(REVB_STAGE_$*) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(REVB_STAMPS)/eco.sha:    $(REVB_BUILD)/start.odb
+$(REVB_STAMPS)/finish.sha: $(REVB_BUILD)/eco.odb
+$(REVB_STAMPS)/gds.sha:    $(REVB_BUILD)/final.def
+
+$(REVB_BUILD)/start.odb: $(RIM_BUILD)/final.odb
+	mkdir -p $(REVB_BUILD)
+	cp $< $@
+
+$(REVB_BUILD)/eco.odb: $(REVB_STAMPS)/eco.sha
+	RIM_BUILD=$(REVB_BUILD) ECO_OUTPUT=eco.odb $(OPENROAD) -log $(REVB_LOGS)/eco.log flow/eco_revb.tcl
+
+$(REVB_BUILD)/final.odb $(REVB_BUILD)/final.def $(REVB_BUILD)/final.v &: $(REVB_STAMPS)/finish.sha
+	RIM_BUILD=$(REVB_BUILD) FINISH_INPUT=eco.odb $(OPENROAD) -log $(REVB_LOGS)/final.log flow/finish.tcl
+
+$(REVB_BUILD)/final.gds: $(REVB_STAMPS)/gds.sha
+	set -o pipefail; klayout -zz -r flow/finish_gds.py -rd def_file=$(REVB_BUILD)/final.def -rd gds=$@ 2>&1 | tee $(REVB_LOGS)/final_gds.log
+
+revb-eco: $(REVB_BUILD)/eco.odb
+revb-final: $(REVB_BUILD)/final.odb $(REVB_BUILD)/final.gds
