@@ -6,7 +6,7 @@ SHELL         := /bin/bash
 .DEFAULT_GOAL := ci
 
 SIGNOFF      ?= signoff
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT   = build/signoff
 
@@ -17,7 +17,7 @@ include flow/revb.mk
 include flow/eco.mk
 include flow/views.mk
 
-.PHONY: ci test-model cases function power-sources power-sources-check signoff final-checks
+.PHONY: ci test-model cases function function-revb power-sources power-sources-check signoff final-checks
 
 # ============================================================================
 # Model and generated cases
@@ -34,9 +34,15 @@ cases:
 # ============================================================================
 
 function:
-	$(SIGNOFF) run signoff/rim.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function --only $(FUNCTION_CHECKS)
+	$(SIGNOFF) run signoff/rim.toml -j $(FUNCTION_JOBS) --out $(SIGNOFF_OUT)/function --only $(FUNCTION_CHECKS)
 
-FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+# Revision B's bench and design on the patched copy
+function-revb: revb-sources
+	$(SIGNOFF) run signoff/rim_revb.toml -j $(FUNCTION_JOBS) --out $(SIGNOFF_OUT)/function_revb --only $(FUNCTION_REVB_CHECKS)
+
+FUNCTION_JOBS        ?= 8
+FUNCTION_CHECKS      ?= lock,design,bench,coverage,mutants
+FUNCTION_REVB_CHECKS ?= lock,design,bench
 
 # ============================================================================
 # Supply feed points
@@ -55,14 +61,28 @@ power-sources-check: $(RIM_BUILD)/4_pdn.odb
 # Sign-off
 # ============================================================================
 
-# The whole sign-off run, then the project's own checks on the final layout.
-# The run's verdict is SIGNOFF OPEN while rows stand in signoff/pending.
-#
-# The project's checks run whatever the verdict, and the target fails if the
-# run or any check does.
-signoff: final power-sources-check
-	status=0; $(SIGNOFF) run signoff/rim.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rim || status=$$?; \
-	$(MAKE) final-checks && exit $$status
+# Revision A is built to GDS, then its whole sign-off run goes side by side
+# with revision B's ECO and its whole sign-off run, each in a folder of its
+# own. The project's checks, the ECO's cell count and the hand-off views
+# follow, and the target fails if either run or any check does.
+signoff: power-sources-check
+	$(MAKE) final
+	mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	( $(SIGNOFF) run signoff/rim.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rim \
+	      > $(SIGNOFF_OUT)/rim.log 2>&1; echo $$? > $(SIGNOFF_OUT)/rim.status ) & \
+	$(MAKE) revb-final || status=1; \
+	if [ $$status = 0 ]; then \
+	    $(SIGNOFF) run signoff/rim_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rim_revb \
+	        > $(SIGNOFF_OUT)/rim_revb.log 2>&1 || status=1; \
+	fi; \
+	wait; \
+	tail -n 3 $(SIGNOFF_OUT)/rim.log $(SIGNOFF_OUT)/rim_revb.log; \
+	test "$$(cat $(SIGNOFF_OUT)/rim.status)" = 0 || status=1; \
+	$(MAKE) final-checks || status=1; \
+	$(MAKE) revb-final-checks || status=1; \
+	$(MAKE) views || status=1; \
+	exit $$status
 
 final-checks: final
 	$(MAKE) scan-sim DB=$(RIM_BUILD)/final.odb CHECKS_BUILD=$(RIM_BUILD)/checks/final
@@ -76,4 +96,4 @@ final-checks: final
 # Continuous integration
 # ============================================================================
 
-ci: test-model function place-check power-sources-check check-floorplan-selftest scan-sim scan-sim-selftest xcheck-sim xcheck-sim-selftest
+ci: test-model function function-revb place-check power-sources-check check-floorplan-selftest scan-sim scan-sim-selftest xcheck-sim xcheck-sim-selftest

@@ -39,7 +39,7 @@ revb-synth: revb-sources
 REVB_STAMPS = $(REVB_BUILD)/stamps
 REVB_LOGS   = $(REVB_BUILD)/logs
 
-REVB_STAGE_eco    = $(STAGE_COMMON) flow/eco_revb.tcl flow/eco_common.tcl $(REVB_BUILD)/start.odb
+REVB_STAGE_eco    = $(STAGE_COMMON) flow/eco_revb.tcl flow/eco_common.tcl $(REVB_BUILD)/start.odb $(REVB_BUILD)/reports/scan_chains_start.txt
 REVB_STAGE_finish = $(STAGE_COMMON) flow/finish.tcl flow/cts_measure.tcl flow/parasitics.tcl $(REVB_BUILD)/eco.odb
 REVB_STAGE_gds    = flow/config.mk flow/finish_gds.py $(REVB_BUILD)/final.def
 
@@ -55,7 +55,8 @@ $(REVB_STAMPS)/finish.sha: $(REVB_BUILD)/eco.odb
 $(REVB_STAMPS)/gds.sha:    $(REVB_BUILD)/final.def
 
 $(REVB_BUILD)/start.odb: $(RIM_BUILD)/final.odb
-	mkdir -p $(REVB_BUILD)
+	mkdir -p $(REVB_BUILD)/reports
+	cp $(RIM_BUILD)/reports/scan_chains.txt $(REVB_BUILD)/reports/scan_chains_start.txt
 	cp $< $@
 
 $(REVB_BUILD)/eco.odb: $(REVB_STAMPS)/eco.sha
@@ -69,3 +70,16 @@ $(REVB_BUILD)/final.gds: $(REVB_STAMPS)/gds.sha
 
 revb-eco: $(REVB_BUILD)/eco.odb
 revb-final: $(REVB_BUILD)/final.odb $(REVB_BUILD)/final.gds
+
+# ============================================================================
+# Checks on revision B's layout
+# ============================================================================
+
+# The same project checks as revision A's, and the ECO's cell count. Their
+# self-tests run on revision A's layout.
+revb-final-checks: revb-final
+	$(MAKE) scan-sim DB=$(REVB_BUILD)/final.odb CHECKS_BUILD=$(REVB_BUILD)/checks/final
+	$(MAKE) xcheck-sim XCHECK_DB=$(REVB_BUILD)/final.odb CHECKS_BUILD=$(REVB_BUILD)/checks/final
+	openroad -no_init -exit -python scripts/check_floorplan.py --final $(REVB_BUILD)/final.odb
+	openroad -no_init -exit -python scripts/check_clock_lead.py $(REVB_BUILD)/final.odb
+	$(MAKE) eco-count

@@ -1,0 +1,36 @@
+# ============================================================================
+# rim_revb.toml : RIM sign-off configuration, revision B
+# ============================================================================
+
+include = ["signoff/rim.limits.toml", "signoff/rim_power.toml", "signoff/rim_common.toml"]
+design  = "build/revb/design.json"
+patience = 4
+
+[files]
+synth = "build/revb/synth.v"
+odb   = "build/revb/final.odb"
+gds   = "build/revb/final.gds"
+
+# ============================================================================
+# Frozen layout
+# ============================================================================
+
+# The ECO edits revision A's final layout in place. The new register joins
+# an existing clock leaf, so the clock tree gains one sink. Fill is taken
+# out ahead of legalization and put back around the new cells when the
+# layout is finished.
+[frozen]
+start  = "build/rim/final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_projection/sample_uncorrectable$_DFF_P_", "FILLER_*"]
+reason = "the flag register is the ECO's one new clock sink, and fill cells are removed and re-inserted around the new cells"
+
+# ============================================================================
+# ECO targets
+# ============================================================================
+
+# At most 150 cells added or moved, repair buffers included
+[[goal]]
+figure = "eco_cells_added_or_moved"
+value  = "cells_added + cells_moved"
+max    = 150
