@@ -138,3 +138,59 @@ The fix of DR-17 guarantees a start that is not orthogonal to the dominant
 eigenvector only when that eigenvector holds more than three quarters of the
 trace. Below that share, a threshold under 0xC000 can miss an interferer
 (specification, section 2.6). This limit is open and stated, not fixed.
+
+3 Findings on the revision B ECO plan
+=====================================
+
+The ECO plan (specification, section 8) was given, with the requirements,
+to a reviewer who had no part in it. Each finding below was shown on
+revision A's routed database (run 010) and changed the ECO stage
+(``flow/eco_revb.tcl``) before it was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-19
+     - moderate
+     - The flag register (16.8 um) does not fit beside the decoder output: the widest free segment within 30 um is 14.9 um, and a trial legalization moved it 112 um, away from its clock leaf
+     - The stage finds the nearest free row segment to the sample registers first, then takes the nearest projection leaf of 7 sinks to that site
+     - ECO stage log (site and leaf) and the largest displacement of a new cell
+   * - DR-20
+     - moderate
+     - Seven flag buffers at the centroids of nearest gates give groups of 6 to 10 gates, over Liberty's fanout limit of 8
+     - The gates are split into exactly seven groups of eight by position
+     - Sign-off ``electrical`` (fanout) on revision B
+   * - DR-21
+     - minor
+     - No scan chain holds 753 flip-flops: chains 0 to 6 hold 754 each, so the plan's chain choice finds nothing
+     - The flag register joins a shortest clk_dsp chain, which becomes 755; the chain report is rewritten
+     - Scan shift simulation through every chain of revision B's layout
+   * - DR-22
+     - minor
+     - The neighbouring registers' scan-enable net already drives 8 pins, so a ninth would pass unreported under case analysis
+     - The scan enable comes from the nearest register's net with fewer than 8 loads
+     - Scan shift simulation (the flag register shifts)
+   * - DR-23
+     - minor
+     - Timing counts antenna diodes as loads, so a diode added by the ECO's antenna repair on a net at 8 loads could break the fanout limit
+     - None in the stage; the count of diodes added is read from the ECO's log and sign-off's ``electrical`` judges the result
+     - Sign-off ``electrical`` on revision B
+   * - DR-24
+     - moderate
+     - The plan named the new register ``sample_uncorrectable``, while synthesis and the ``[frozen]`` exception name it ``sample_uncorrectable$_DFF_P_``, so the clock tree check would see an unexcepted sink
+     - The stage creates the register under synthesis's name
+     - Sign-off ``frozen``, ``equiv`` and ``rtl`` on revision B
+
+The reviewer also timed the plan on placement estimates and found it sound
+on the points below: the flag's input from the decoder has over 1 ns of
+setup slack and 0.18 ns of hold, the flag reaches the subtraction path with
+about 0.15 ns to spare on estimates (0.44 ns later than the samples), the
+new scan hops hold by 0.18 ns or more at the fast corner, no lockup latch is
+needed, and moving every functional load of ``sample_q`` behind the gates
+gives the RTL's behaviour for both reads and for ``held_high``.

@@ -9,21 +9,49 @@ RIM Integration Notes
 1 Block
 =======
 
-RIM is one flat hard block, top cell ``rim``, with a rectangular 2:1 outline
-(core 2,941.0 x 1,470.4 um in run 004) and its pins on all four edges as the
-interface specification lists them. The outline follows the synthesized
-netlist until RTL freeze.
+RIM is one flat hard block, top cell ``rim``, with its pins on all four
+edges as the interface specification lists them. The outline was frozen with
+the RTL (specification, section 6.6) and is the same for both revisions.
 
-2 Clocks and resets
+==========================  ==========================================
+Item                        Value
+==========================  ==========================================
+Die                         2,961.12 x 1,493.10 um (4,421,300 um2)
+Core                        2,940.96 x 1,470.42 um
+Utilization                 52% target (standard cells and macros)
+Signal layers               Metal1 to Metal5
+Supply pins                 VDD and VSS straps on TopMetal1
+TopMetal2                   empty, for the chip
+==========================  ==========================================
+
+2 Revisions
+===========
+
+Two revisions of the block ship. They have the same outline, pins, supply
+straps, timing budgets and constraints, and differ in one behaviour. In
+revision A, both samples of a chirp-buffer word with an uncorrectable error
+reach the projection as read. In revision B, both samples of such a word are
+zeroed ahead of the projection multipliers. In both, the word sets the sticky
+ECC_DOUBLE status bit and is counted in ECC_COUNT (interface specification,
+section 3.1).
+
+Revision B is revision A's final layout with a small patch, made by the
+ECO stage (``flow/eco_revb.tcl``). Macros, clock tree and every other cell
+keep their places. Its layout is built in ``build/revb`` and its views in
+``build/views/rim_revb``.
+
+3 Clocks and resets
 ===================
 
 ``clk_dsp`` (120 MHz) enters on the south edge and ``hclk`` (100 MHz) on the
 north edge. The clocks are asynchronous to each other. ``hresetn`` must be
 released synchronously to ``hclk`` by the AHB-Lite fabric, since the block
 uses it without a synchronizer. ``rst_dsp_n`` may be released at any time.
+The minimum low time is 2 clk_dsp cycles (16.7 ns) for ``rst_dsp_n`` and
+1 hclk cycle (10 ns) for ``hresetn`` (interface specification, section 5).
 ``bist_start`` may come from any clock domain or a pad.
 
-3 Timing budgets
+4 Timing budgets
 ================
 
 The port budgets below are those of the constraints (``constraints/rim.sdc``)
@@ -41,7 +69,7 @@ Test and BIST pins              25% of period    25% of period
 The constraints select the mode with the variable ``RIM_MODE`` (``func`` or
 ``shift``), set in the environment of the timing tool.
 
-4 Power
+5 Power
 =======
 
 The block's supply pins are its TopMetal1 straps, VDD and VSS. The chip's
@@ -52,15 +80,17 @@ The block's own static drop is held to 3% of the supply from these points.
 The drop in the chip's grid up to them adds to it, so the chip's budget must
 allow for both.
 
-5 Test
+6 Test
 ======
 
 Scan runs at 25 MHz with ``test_mode`` and ``scan_en`` high. Chains 0 to 6
-(753 or 754 flip-flops) shift on ``clk_dsp`` and chain 7 (211 flip-flops) on
-``hclk``. The memory BIST runs from ``bist_start`` or the BIST_CONTROL
+shift on ``clk_dsp`` and chain 7 on ``hclk``. In revision A, chains 0 to 6
+hold 754 flip-flops each and chain 7 holds 211. Revision B's flag register
+lengthens one ``clk_dsp`` chain to 755 (its report,
+``build/revb/reports/scan_chains.txt``, names the chain). The memory BIST runs from ``bist_start`` or the BIST_CONTROL
 register and reports on ``bist_done`` and ``bist_fail``.
 
-6 Hand-off views
+7 Hand-off views
 ================
 
 ``make views`` writes the hand-off views of both revisions from their final
@@ -139,7 +169,7 @@ Functional constraints      clocks ``clk_dsp`` and ``hclk``
 Shift constraints           clocks ``clk_dsp`` and ``hclk``
 ==========================  ==============================================
 
-7 Density
+8 Density
 =========
 
 The GDS contains no fill shapes. The standard-cell rows are closed with the

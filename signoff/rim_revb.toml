@@ -6,9 +6,14 @@ include = ["signoff/rim.limits.toml", "signoff/rim_power.toml", "signoff/rim_com
 design  = "build/revb/design.json"
 patience = 4
 
+# The ECO's final database and its start; -D judges a trial
+[vars]
+odb   = "build/revb/final.odb"
+start = "build/rim/final.odb"
+
 [files]
 synth = "build/revb/synth.v"
-odb   = "build/revb/final.odb"
+odb   = "$odb"
 gds   = "build/revb/final.gds"
 
 # ============================================================================
@@ -16,14 +21,12 @@ gds   = "build/revb/final.gds"
 # ============================================================================
 
 # The ECO edits revision A's final layout in place. The new register joins
-# an existing clock leaf, so the clock tree gains one sink. Fill is taken
-# out ahead of legalization and put back around the new cells when the
-# layout is finished.
+# an existing clock leaf, so the clock tree gains one sink.
 [frozen]
-start  = "build/rim/final.odb"
+start  = "$start"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_projection/sample_uncorrectable$_DFF_P_", "FILLER_*"]
-reason = "the flag register is the ECO's one new clock sink, and fill cells are removed and re-inserted around the new cells"
+except = ["u_projection/sample_uncorrectable$_DFF_P_"]
+reason = "the flag register that aligns the uncorrectable flag with the samples is the ECO's one new clock sink"
 
 # ============================================================================
 # ECO targets
