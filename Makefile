@@ -17,7 +17,7 @@ include flow/revb.mk
 include flow/eco.mk
 include flow/views.mk
 
-.PHONY: ci test-model cases function function-revb power-sources power-sources-check signoff final-checks
+.PHONY: ci test-model cases function function-revb functions power-sources power-sources-check signoff final-checks
 
 # ============================================================================
 # Model and generated cases
@@ -39,6 +39,10 @@ function:
 # Revision B's bench and design on the patched copy
 function-revb: revb-sources
 	$(SIGNOFF) run signoff/rim_revb.toml -j $(FUNCTION_JOBS) --out $(SIGNOFF_OUT)/function_revb --only $(FUNCTION_REVB_CHECKS)
+
+# Both revisions' function checks side by side, to keep CI short
+functions:
+	$(MAKE) -j 2 --output-sync=target function function-revb
 
 FUNCTION_JOBS        ?= 8
 FUNCTION_CHECKS      ?= lock,design,bench,coverage,mutants
@@ -96,4 +100,4 @@ final-checks: final
 # Continuous integration
 # ============================================================================
 
-ci: test-model function function-revb place-check power-sources-check check-floorplan-selftest scan-sim scan-sim-selftest xcheck-sim xcheck-sim-selftest
+ci: test-model functions place-check power-sources-check check-floorplan-selftest scan-sim scan-sim-selftest xcheck-sim xcheck-sim-selftest

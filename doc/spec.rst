@@ -524,8 +524,9 @@ test, and the commit gives it.
 
 Every flip-flop is a scan flip-flop, in 8 chains stitched by location after
 global placement. Chains 0 to 6 hold the clk_dsp flip-flops, balanced by
-length (753 or 754 each in run 004), and chain 7 holds the 211 hclk
-flip-flops, so that ``scan_in[7]`` and ``scan_out[7]`` stay on hclk. No chain ends on the first stage of a
+length (754 each from run 004 on), and chain 7 holds the 211 hclk
+flip-flops, so that ``scan_in[7]`` and ``scan_out[7]`` stay on hclk.
+Revision B's flag register makes one clk_dsp chain 755 long. No chain ends on the first stage of a
 synchronizer. A lockup latch is inserted where a chain changes clock. In
 test mode the reset synchronizer is bypassed and the macro enables are held
 low.
@@ -560,13 +561,19 @@ both revisions, while the bin's output beats and block exponents can differ.
 A single error is corrected and counted in both.
 
 The change sits between the chirp-buffer capture register and the projection
-multipliers: 56 AND gates on the decoded sample bus, one flip-flop that
-aligns the error flag with the samples, and about 7 buffers for the flag's
-fanout.
+multipliers. A flip-flop (``sample_uncorrectable``) registers the decoder's
+uncorrectable flag on the same gated clock as ``sample_q``, so that the flag
+and the samples of a word arrive together. Each of the 56 sample bits passes
+a gate that gives 0 while the flag is high (``sg13g2_nor2b_1``, the sample on
+its inverted input), and seven buffers of eight gates each carry the flag.
 
-Revision B is made by an ECO on the routed revision A database. Macros,
-clock tree and all other placement stay frozen, at most 150 cells are added
-or moved, the new flip-flop joins an existing clock leaf (leaves have at most
-7 sinks, so each can take one more) and an existing scan chain, and the
-result is proved equivalent to revision B's RTL, which is kept as a patch
-against revision A.
+Revision B is made by an ECO on revision A's final database
+(``flow/eco_revb.tcl``). Macros, clock tree and all other placement stay
+frozen, and at most 150 cells are added or moved. The flag register takes
+the free row segment nearest the sample registers, joins the nearest
+projection clock leaf of 7 sinks (leaves have at most 7 sinks, so each can
+take one more), and goes ahead of the nearest register of a shortest clk_dsp
+chain. Every functional load of a sample bit moves behind its gate, and the
+scan hop stays on the register's own output. The result is proved
+equivalent to revision B's RTL, which is kept as a patch against revision A
+(``eco/rim_projection.patch``).

@@ -18,3 +18,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,std_cell_
 010b,2026-12-25,b31a2c3,droute,-0.589,-3.414,-0.017,0,0,4324446,,,extracted and scaled as sign-off; 25 slew and 4 capacitance misses
 010c,2026-12-25,b31a2c3,eco,-0.285,-0.616,0.048,0,0,4324446,,,after repair round 1 routed; 17 slew and 3 capacitance misses
 010d,2026-12-25,b31a2c3,final,0.037,0.000,0.051,0,0,4324446,1015104,71627,closure with 3% capacitance margin; sign-off PASS setup 0.037 hold 0.051; SRAM lead 1.071-1.126 ns
+011a,2026-12-25,30801b6,final,0.217,0.000,0.051,0,0,4324446,1015254,,trial from run 010 12_eco; weak-driver resize and 0.2 ns setup margin; pins listed at 3% margin; 2 capacitance misses after its reroute of 141 nets
+011b,2026-12-25,30801b6,final,0.113,0.000,0.051,0,0,4324446,1015289,,revision A; closure lists pins at 10% margin; 41 weak drivers resized; 187 nets rerouted; 0 pins over limits
+012,2026-12-25,0e10816,final,0.116,0.000,0.047,0,0,4324446,1015971,,revision B ECO on run 011; 65 cells added 0 moved; 60 nets rerouted; 0 pins over limits
