@@ -160,32 +160,32 @@ revision A's routed database (run 010) and changed the ECO stage
      - moderate
      - The flag register (16.8 um) does not fit beside the decoder output: the widest free segment within 30 um is 14.9 um, and a trial legalization moved it 112 um, away from its clock leaf
      - The stage finds the nearest free row segment to the sample registers first, then takes the nearest projection leaf of 7 sinks to that site
-     - ECO stage log (site and leaf) and the largest displacement of a new cell
+     - Run 012: the register placed at its site, no new cell moved more than 16.2 um (passes)
    * - DR-20
      - moderate
      - Seven flag buffers at the centroids of nearest gates give groups of 6 to 10 gates, over Liberty's fanout limit of 8
      - The gates are split into exactly seven groups of eight by position
-     - Sign-off ``electrical`` (fanout) on revision B
+     - Sign-off ``electrical`` on revision B, run 012: 8 of 8 at most (passes)
    * - DR-21
      - minor
      - No scan chain holds 753 flip-flops: chains 0 to 6 hold 754 each, so the plan's chain choice finds nothing
      - The flag register joins a shortest clk_dsp chain, which becomes 755; the chain report is rewritten
-     - Scan shift simulation through every chain of revision B's layout
+     - Scan shift simulation of run 012: 8 chains, 5,490 flip-flops, chain 3 of 755 (passes)
    * - DR-22
      - minor
      - The neighbouring registers' scan-enable net already drives 8 pins, so a ninth would pass unreported under case analysis
      - The scan enable comes from the nearest register's net with fewer than 8 loads
-     - Scan shift simulation (the flag register shifts)
+     - Run 012's stage took a net of fewer than 8 loads; scan shift simulation (passes)
    * - DR-23
      - minor
      - Timing counts antenna diodes as loads, so a diode added by the ECO's antenna repair on a net at 8 loads could break the fanout limit
      - None in the stage; the count of diodes added is read from the ECO's log and sign-off's ``electrical`` judges the result
-     - Sign-off ``electrical`` on revision B
+     - Run 012 added no diode; sign-off ``electrical`` (passes)
    * - DR-24
      - moderate
      - The plan named the new register ``sample_uncorrectable``, while synthesis and the ``[frozen]`` exception name it ``sample_uncorrectable$_DFF_P_``, so the clock tree check would see an unexcepted sink
      - The stage creates the register under synthesis's name
-     - Sign-off ``frozen``, ``equiv`` and ``rtl`` on revision B
+     - Sign-off ``frozen``, ``equiv`` and ``rtl`` on run 012 (pass)
 
 The reviewer also timed the plan on placement estimates and found it sound
 on the points below: the flag's input from the decoder has over 1 ns of

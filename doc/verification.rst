@@ -155,7 +155,8 @@ bench only), and BIST failure reporting for macros other than cb0 and cb1.
 The scan chains are flushed instead by the project's scan shift
 simulation on the final netlist (``make final-checks``), and sign-off's
 ``gatesim`` runs the bench on the final netlist (run 010: 24 of 24 items
-pass). Revision B's runs of section 2.1 are on RTL only.
+pass). Revision B's sign-off ran the same 24 runs on its final netlist with
+``+revision=B`` (run 012: 24 of 24 pass).
 
 5 Known weaknesses
 ==================

@@ -98,3 +98,25 @@ the clock 1.56 ns ahead of the launching register, as every gate near the
 root does, and the path has a ``nand3b_1``, which has no stronger variant in
 the library, into a long wire (1.22 ns). The normalize class is now at
 +0.2 ns or more.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` in the working copy ran the whole
+``signoff run signoff/rim.toml --record`` on this layout, beside revision
+B's ECO and sign-off (-j 6 each). It ended ``SIGNOFF PASS rim: 29 passed``
+in 88 minutes, with the outline goal (die 4,421,248 um2 against at most
+4,421,300 um2) among the goals::
+
+    figures: ... die_area_um2=4.4212e+06 core_area_um2=4.3244e+06 cell_area_um2=1.0153e+06
+             power_mw=57.865 period_ns=8.333 setup_slack_ns=0.1132 hold_slack_ns=0.051462
+
+Electrical: 0 pins over, the nearest fw2/u_ram/A_DOUT[26] at 58.73 fF
+against 64 fF. IR drop 0.132% on VDD and 0.104% on VSS. The project's
+checks passed on the layout: scan shift through 8 chains (5,489 flip-flops),
+four-state reset, floorplan targets (51.3%), and the SRAM clock lead (1.070
+to 1.124 ns, SRAM hold at least 0.468 ns at slow and 0.241 ns at fast).
+
+Stages 11 to 13 and the finish ran in the working copy from run 010's
+routed database, not from a clean checkout; stages up to routing were not
+rerun, since no input of theirs changed.

@@ -78,3 +78,26 @@ SRAM lead, slow             1.086-1.156 ns   1.085-1.155 ns
 The hold loss at fast is on scan hops out of ``sample_q`` (bits 16 and 24),
 whose nets lost their functional loads and their wire, and on the paths
 that were already at the margin.
+
+Sign-off
+--------
+
+The whole ``signoff run signoff/rim_revb.toml --record`` ran on this layout
+and ended ``SIGNOFF PASS rim_revb: 30 passed`` in 90 minutes::
+
+    figures: ... synth_cells=60469 cell_area_um2=1.016e+06 power_mw=57.874
+             setup_slack_ns=0.11607 hold_slack_ns=0.047433 eco_cells_added_or_moved=65
+
+``frozen`` found no change to ports, pins, pin order, outline or
+placement, and the clock tree's one change is the excepted flag register.
+It counted 65 cells added, 0 moved, resized or removed, and 156 nets
+rerouted, against the stage's 60 released nets and 65 new ones. ``equiv`` proved the final netlist equal to revision B's
+resynthesized RTL (6 of 6), ``rtl`` matched it to the RTL, and ``gatesim``
+passed 24 of 24 bench runs on the final netlist with ``+revision=B``.
+Electrical: 0 pins over; the fullest fanout is 8 of 8. DRC (862 rules), LVS
+and antenna are clean.
+
+The project's checks passed on revision B's layout: the scan shift
+simulation through 8 chains and 5,490 flip-flops (chain 3 of 755 with the
+flag register), four-state reset, floorplan targets, the SRAM clock lead
+(1.069 to 1.123 ns) and the cell count.

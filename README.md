@@ -8,73 +8,80 @@ programmed threshold, and runs a 256-point Doppler FFT on each channel. It is
 one flat block in IHP SG13G2 with eight SRAM macros, a 120 MHz datapath clock
 and an AHB-Lite register file on a 100 MHz clock.
 
-![Routed layout](runs/010-final.png)
+![Routed layout, revision A, run 011](runs/011-final.png)
+
+Two revisions ship. Revision A passes both samples of a chirp-buffer word
+with an uncorrectable error to the projection; revision B zeroes them. Both
+set the sticky status bit and count the word. Revision B is revision A's
+final layout with 65 cells added by a scripted ECO.
 
 ## Targets and results
 
-The figures below come from run 010: `make signoff SIGNOFF_FLAGS=--record`
-in a fresh clone, which built the frozen RTL to GDS with the flow of commit
-b31a2c3 and ran the whole `signoff run signoff/rim.toml --record` and the
-project's checks (runs/010-clean-signoff.rst). The sign-off run ended
-**SIGNOFF PASS**, 28 checks passed and none failed, with signoff/pending
-empty, at commit c170172 (which changes no flow file).
+The figures below come from `make signoff SIGNOFF_FLAGS=--record` in the
+working copy at commit 49e6b6b: run 011 built revision A from run 010's
+routed database with the closure stage of commit 30801b6
+(runs/011-setup-margin.rst), run 012 made revision B by the ECO stage
+(runs/012-revb-eco.rst), and both whole sign-off runs went side by side.
+Both ended **SIGNOFF PASS**: revision A with 29 checks passed, revision B
+with 30 (its `frozen` included).
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Sustained rate | one bin per 4,400 cycles | 4,400 cycles | sign-off `bench`, run `workload` |
-| Latency, last input beat to first output beat | constant, at most 6,500 cycles | 5,648 in every run, spread 0 | sign-off `bench` |
-| clk_dsp and hclk setup, all corners, func and shift | 8.333 ns and 10 ns, uncertainty 0.25 ns, 5% OCV | +0.037 ns worst (slow, func) | sign-off `slack`, run 010 |
-| Hold, all corners, both modes | 0 ns or better | +0.051 ns worst (fast) | sign-off `slack`, run 010 |
-| Clock-pin slew, typical | 150 ps | 57 ps | sign-off `clocks`, run 010 |
-| Slew, capacitance and fanout limits | Liberty and SDC | 0 pins over; closest 296.6 fF against 300 fF at slow | sign-off `electrical`, run 010 |
-| SRAM clock lead over register leaves (DR-7) | about 1.0 ns at slow; project check 0.70 to 1.30 ns | 1.071 to 1.126 ns | `make final-checks`, run 010 |
-| SRAM hold (DR-7) | met at slow and fast | at least 0.468 ns (slow), 0.240 ns (fast) | `scripts/check_clock_lead.py`, run 010 |
-| Clock-tree leaves (DR-5) | at most 7 sinks | 7 at most | runs 005, 008, 009, 010 |
-| Outline and utilization | 2:1, long axis east-west, 52% | core 2,940.96 x 1,470.42 um, 51.3% as built | sign-off `placement`, `check_floorplan.py --final` |
-| Routing | Metal1 to Metal5, no TopMetal2 | 0 router violations, signal wires on Metal2 to Metal5 only | sign-off `routing`, `check_floorplan.py --final` |
-| Antennas | none | none | sign-off `antenna` |
-| Static IR drop | 3% per rail | 0.13% (VDD), 0.10% (VSS) | sign-off `ir` |
-| Power, workload | | 57.9 mW | sign-off `power` |
-| DRC and LVS | clean, no waiver | 0 violations, main and extra rules (density not checked by the run); LVS clean | sign-off `drc`, `lvs` |
-| Equivalence, RTL comparison, structure, crossings | pass | pass | sign-off logic checks |
-| Gate-level simulation | every run passes | 24 of 24 | sign-off `gatesim` |
-| Coverage and mutants | 90% of lines and branches | 99.1% and 99.0%; 93% and 90% of mutants caught | sign-off `coverage`, `mutants` |
-| Scan | 8 chains, shift through every chain | 8 chains, 5,489 flip-flops shifted | `scan_shift_sim.py`, run 010 |
-| Cells | about 31,000 (estimate) | 60,062 after synthesis, 71,627 placed | sign-off `size`, `placement` |
+| Target | Limit | Revision A (run 011) | Revision B (run 012) | Source |
+|---|---|---|---|---|
+| Sustained rate | one bin per 4,400 cycles | 4,400 cycles | 4,400 cycles | sign-off `bench`, run `workload` |
+| Latency, last input beat to first output beat | constant, at most 6,500 cycles | 5,648, spread 0 | 5,648, spread 0 | sign-off `bench` |
+| clk_dsp and hclk setup, all corners, func and shift | 8.333 ns and 10 ns, uncertainty 0.25 ns, 5% OCV | +0.113 ns (slow, func) | +0.116 ns (slow, func) | sign-off `slack` |
+| Hold, all corners, both modes | 0 ns or better | +0.051 ns (fast) | +0.047 ns (fast) | sign-off `slack` |
+| Clock-pin slew, typical | 150 ps | 57 ps | 57 ps | sign-off `clocks` |
+| Slew, capacitance and fanout limits | Liberty and SDC | 0 pins over | 0 pins over | sign-off `electrical` |
+| SRAM clock lead over register leaves (DR-7) | about 1.0 ns at slow; project check 0.70 to 1.30 ns | 1.070 to 1.124 ns; SRAM hold at least 0.468 ns (slow), 0.241 ns (fast) | 1.069 to 1.123 ns; SRAM hold at least 0.241 ns (fast) | `make final-checks`, `make revb-final-checks` |
+| Outline | 2:1, long axis east-west, 52%; die at most 4,421,300 um2 | die 4,421,248 um2, core 2,940.96 x 1,470.42 um, 51.3% | the same | sign-off `goals`, `placement` |
+| Routing | Metal1 to Metal5, no TopMetal2 | 0 router violations | 0 router violations | sign-off `routing` |
+| Antennas | none | none | none | sign-off `antenna` |
+| Static IR drop | 3% per rail | 0.13% (VDD), 0.10% (VSS) | 0.13% (VDD), 0.10% (VSS) | sign-off `ir` |
+| Power, workload | | 57.9 mW | 57.9 mW | sign-off `power` |
+| DRC and LVS | clean, no waiver | 0 violations, main and extra rules; LVS clean | 0 violations, main and extra rules; LVS clean | sign-off `drc`, `lvs` |
+| Equivalence, RTL comparison, structure, crossings | pass | pass | pass, against revision B's RTL and netlist | sign-off logic checks |
+| Frozen layout (revision B) | clock tree, placement, ports, pins, outline | | pass: 65 cells added, none moved, the flag register the one new clock sink | sign-off `frozen` |
+| ECO cells added or moved | at most 150 | | 65 added, 0 moved, resized or removed | `scripts/eco_cell_count.py`, sign-off `goals` |
+| Gate-level simulation | every run passes | 24 of 24 | 24 of 24 | sign-off `gatesim` |
+| Coverage and mutants | 90% of lines and branches | 99.1% and 99.0%; 93% and 90% of mutants caught | 99.1% and 99.0%; 93% and 90% | sign-off `coverage`, `mutants` |
+| Scan | 8 chains, shift through every chain | 8 chains, 5,489 flip-flops shifted | 8 chains, 5,490 flip-flops shifted (chain 3: 755) | `scan_shift_sim.py` |
+| Cells | about 31,000 (estimate) | 60,062 after synthesis, 71,635 placed | 60,469 after synthesis, 71,700 placed | sign-off `size`, `placement` |
 
 ## Status
 
-RTL freeze is declared at commit d8d2fb0 (doc/spec.rst, section 6.6). The
-synthesized frozen RTL holds 788,974 um2 of standard cells (742,458 um2
-without ABC's buffers), and 52% utilization gives a core of 2,940.96 x
-1,470.42 um and a die of 2,961.12 x 1,493.10 um. Later RTL changes need a
-reason from a report, a review or a failing test, written in the commit.
+RTL freeze is declared at commit d8d2fb0 (doc/spec.rst, section 6.6), and
+the outline is in the locked limits (die at most 4,421,300 um2). Revision
+B's RTL is revision A's with eco/rim_projection.patch.
 
-Closed: the specification, the review table, the verification plan, the
-integration notes, the bit-accurate model and its generated cases, the full
-RTL at size, the self-checking testbench (12 runs), coverage (99.1% of
-lines, 99.0% of branches) and mutants, constraints for `func` and `shift`,
-and the flow from synthesis to GDS, with scan in 8 chains, a macro clock
-tree with its own lead, two rounds of repair on the routed layout and a
-closure stage for the pins that routed wires take near or over their
-limits. `make signoff` has run from a clean checkout (run 010) and its
-sign-off run passed. The project's own checks run on the final layout in
-`make signoff` and all pass on run 010: scan shift through all 8 chains,
-four-state reset, the floorplan and scan targets with signal wire layers,
-and the SRAM clock lead, each with a self-test that fails on a bad input.
+Closed: the specification, the review table (DR-1 to DR-24, the last six on
+the ECO plan), the verification plan, the integration notes with the
+hand-off views and the density measurement, the bit-accurate model with a
+revision option, the full RTL, the self-checking testbench (12 runs, each
+revision selected by plusarg), coverage and mutants, constraints for
+`func` and `shift`, the flow from synthesis to GDS with two rounds of
+repair and a closure stage on the routed layout, and the revision B ECO
+stage with its cell count. Setup at sign-off rose from +0.037 ns (run 010)
+to +0.113 ns, above the 0.1 ns aimed at for the ECO.
 
 Open:
 
-- Setup margin is small: +0.037 ns at slow. The worst path runs through a
-  placement `sg13g2_buf_1` that drives 193 fF with a 1.2 ns slew
-  (runs/010-clean-signoff.rst).
-- The macro clock lead is set on placement estimates and reaches about
-  1.0 ns only through what routing adds (0.11 to 0.13 ns in runs 009 and
-  010); it is not tuned again on the routed layout.
-- The routed repair stages repeat their snapshot and reroute code in
-  `flow/eco.tcl` and `flow/eco_closure.tcl`.
-- Revision B is not started. The cell count is well above the
-  requirements' estimate (doc/spec.rst, section 6.1), and P is fixed at 2.
+- Release 1.0 has not been made: `make signoff SIGNOFF_FLAGS="--release
+  --record"` has not run from a clean checkout with both revisions. Run 011
+  started from run 010's routed database in the working copy, whose stages
+  up to routing are identical to a clean build's.
+- Hold at fast is held at the repair's 0.05 ns margin (+0.051 ns in
+  revision A, +0.047 ns (fast) in revision B), mostly on scan hops between gated
+  branches.
+- The mutant `u_cdc_dsp.settle_count[1]` stuck at 1 survives; no port can
+  show the shorter wait (doc/verification.rst, section 3).
+- The macro clock lead is set on placement estimates and is not tuned again
+  on the routed layout; it passes the project's check in both revisions.
+- The GDS carries no metal fill and every metal layer is below the kit's
+  density minimums over the block (integration notes, section 8), so the
+  chip's fill must cover the block. Sign-off's DRC did not check density.
+- The cell count is well above the requirements' estimate
+  (doc/spec.rst, section 6.1), and P is fixed at 2.
 
 ## Tools
 
@@ -93,15 +100,24 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's checks, `signoff run signoff/rim.toml --only
-lock,design,bench,coverage,mutants`, the flow through placement with its checks, the
-floorplan check and its self-test, `signoff run --early` on the placed
-database, and the project's own netlist checks with their self-tests: a scan
-shift simulation through all 8 chains of the placed netlist and a four-state
-simulation in which no control output is unknown after reset. Other targets: `make cases` regenerates tests/cases from the model,
-`make synth`, `make place`, `make final` (routed database and GDS), and
-`make signoff` (the flow to GDS, the whole sign-off run and the project's
-checks on the final layout; about 2 h 40 min of stages on 6 threads and 77 minutes of sign-off in run 010), and `make
-final-checks` (the project's checks and their self-tests alone).
+It runs the model's checks, `signoff run --only lock,design,bench,coverage,mutants`
+on revision A and `--only lock,design,bench` on revision B's patched copy
+(side by side), the flow through placement with its checks, the floorplan
+check and its self-test, `signoff run --early` on the placed database, and
+the project's own netlist checks with their self-tests: a scan shift
+simulation through all 8 chains of the placed netlist and a four-state
+simulation in which no control output is unknown after reset. It took 26
+minutes in a clean clone with an empty HOME at commit 49e6b6b.
+
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make cases` | regenerates tests/cases from the model |
+| `make synth`, `make place`, `make final` | revision A's synthesis, placement, and routed database and GDS |
+| `make revb-synth`, `make revb-final` | revision B's synthesis from the patched copy, and its ECO on revision A's final layout, finished to GDS |
+| `make final-checks`, `make revb-final-checks` | the project's checks on each final layout (scan shift, four-state reset, floorplan targets, SRAM clock lead; revision B also the ECO cell count) |
+| `make views` | hand-off views of both revisions in build/views (integration notes, section 7) |
+| `make signoff` | revision A to GDS, its whole sign-off run beside revision B's ECO and whole sign-off run, both layouts' checks, the cell count and the views; about 2 h 40 min of stages on 6 threads from a clean checkout (run 010), and 85 to 90 minutes for the two sign-off runs side by side |
 
 `build/` holds every result and may be a link to a cache folder.
