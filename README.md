@@ -61,7 +61,8 @@ revision option, the full RTL, the self-checking testbench (12 runs, each
 revision selected by plusarg), coverage and mutants, constraints for
 `func` and `shift`, the flow from synthesis to GDS with two rounds of
 repair and a closure stage on the routed layout, and the revision B ECO
-stage with its cell count. Setup at sign-off rose from +0.037 ns (run 010)
+stage with its cell count. The same `make signoff` built and read back the
+hand-off views of both revisions (`make views`). Setup at sign-off rose from +0.037 ns (run 010)
 to +0.113 ns, above the 0.1 ns aimed at for the ECO.
 
 Open:
