@@ -67,15 +67,19 @@ power-sources-check: $(RIM_BUILD)/4_pdn.odb
 
 # Revision A is built to GDS, then its whole sign-off run goes side by side
 # with revision B's ECO and its whole sign-off run, each in a folder of its
-# own. The project's checks, the ECO's cell count and the hand-off views
-# follow, and the target fails if either run or any check does.
+# own. Revision B's run also reads its patched sources, design.json and
+# synthesised netlist, so revb-synth is built ahead of it. The project's
+# checks, the ECO's cell count and the hand-off views follow, and the target
+# fails if either run or any check does. signoff refuses --record together
+# with --release: a release compares its figures with runs/signoff.csv as
+# recorded by an earlier run.
 signoff: power-sources-check
 	$(MAKE) final
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	( $(SIGNOFF) run signoff/rim.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rim \
 	      > $(SIGNOFF_OUT)/rim.log 2>&1; echo $$? > $(SIGNOFF_OUT)/rim.status ) & \
-	$(MAKE) revb-final || status=1; \
+	$(MAKE) revb-synth revb-final || status=1; \
 	if [ $$status = 0 ]; then \
 	    $(SIGNOFF) run signoff/rim_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rim_revb \
 	        > $(SIGNOFF_OUT)/rim_revb.log 2>&1 || status=1; \
