@@ -21,3 +21,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,std_cell_
 011a,2026-12-25,30801b6,final,0.217,0.000,0.051,0,0,4324446,1015254,,trial from run 010 12_eco; weak-driver resize and 0.2 ns setup margin; pins listed at 3% margin; 2 capacitance misses after its reroute of 141 nets
 011b,2026-12-25,30801b6,final,0.113,0.000,0.051,0,0,4324446,1015289,,revision A; closure lists pins at 10% margin; 41 weak drivers resized; 187 nets rerouted; 0 pins over limits
 012,2026-12-25,0e10816,final,0.116,0.000,0.047,0,0,4324446,1015971,,revision B ECO on run 011; 65 cells added 0 moved; 60 nets rerouted; 0 pins over limits
+013a,2026-12-26,87ad690,release,0.113,0.000,0.051,0,0,4324446,1015289,71635,release 1.0 revision A; clean clone; stages built at dbacb36 and unchanged at 87ad690; final.odb byte-identical to run 011; SIGNOFF PASS --release 29 checks
+013b,2026-12-26,87ad690,release,0.116,0.000,0.047,0,0,4324446,1015971,71700,release 1.0 revision B; ECO on 013a; final.odb byte-identical to run 012; 65 cells added; SIGNOFF PASS --release 30 checks

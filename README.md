@@ -8,24 +8,28 @@ programmed threshold, and runs a 256-point Doppler FFT on each channel. It is
 one flat block in IHP SG13G2 with eight SRAM macros, a 120 MHz datapath clock
 and an AHB-Lite register file on a 100 MHz clock.
 
-![Routed layout, revision A, run 011](runs/011-final.png)
+![Routed layout, revision A, run 011; run 013 built it again byte for byte](runs/011-final.png)
 
 Two revisions ship. Revision A passes both samples of a chirp-buffer word
 with an uncorrectable error to the projection; revision B zeroes them. Both
 set the sticky status bit and count the word. Revision B is revision A's
 final layout with 65 cells added by a scripted ECO.
 
-## Targets and results
+## Release 1.0: targets and results
 
-The figures below come from `make signoff SIGNOFF_FLAGS=--record` in the
-working copy at commit 49e6b6b: run 011 built revision A from run 010's
-routed database with the closure stage of commit 30801b6
-(runs/011-setup-margin.rst), run 012 made revision B by the ECO stage
-(runs/012-revb-eco.rst), and both whole sign-off runs went side by side.
-Both ended **SIGNOFF PASS**: revision A with 29 checks passed, revision B
-with 30 (its `frozen` included).
+Release 1.0 is run 013 (runs/013-release.rst): `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone at commit 87ad690, which built
+revision A from the RTL to GDS, made revision B by the ECO stage, and ran
+both whole sign-off runs with `--release` side by side. Both ended
+**SIGNOFF PASS**: revision A with 29 checks passed, revision B with 30 (its
+`frozen` included); the project's checks on both layouts, the ECO cell count
+and the views passed in the same target, which exited 0. The final databases
+are byte-identical to those of runs 011 and 012, whose records
+(runs/011-setup-margin.rst, runs/012-revb-eco.rst) give the closure and the
+ECO. Every figure below is from run 013 at commit 87ad690 unless its row
+names another run.
 
-| Target | Limit | Revision A (run 011) | Revision B (run 012) | Source |
+| Target | Limit | Revision A (run 013) | Revision B (run 013) | Source |
 |---|---|---|---|---|
 | Sustained rate | one bin per 4,400 cycles | 4,400 cycles | 4,400 cycles | sign-off `bench`, run `workload` |
 | Latency, last input beat to first output beat | constant, at most 6,500 cycles | 5,648, spread 0 | 5,648, spread 0 | sign-off `bench` |
@@ -39,7 +43,7 @@ with 30 (its `frozen` included).
 | Antennas | none | none | none | sign-off `antenna` |
 | Static IR drop | 3% per rail | 0.13% (VDD), 0.10% (VSS) | 0.13% (VDD), 0.10% (VSS) | sign-off `ir` |
 | Power, workload | | 57.9 mW | 57.9 mW | sign-off `power` |
-| DRC and LVS | clean, no waiver | 0 violations, main and extra rules; LVS clean | 0 violations, main and extra rules; LVS clean | sign-off `drc`, `lvs` |
+| DRC and LVS | clean, no waiver | 0 violations, main rules (a release leaves out the extra rules; run 011 ran them: 0); LVS clean | 0 violations, main rules (run 012 ran the extra rules: 0); LVS clean | sign-off `drc`, `lvs` |
 | Equivalence, RTL comparison, structure, crossings | pass | pass | pass, against revision B's RTL and netlist | sign-off logic checks |
 | Frozen layout (revision B) | clock tree, placement, ports, pins, outline | | pass: 65 cells added, none moved, the flag register the one new clock sink | sign-off `frozen` |
 | ECO cells added or moved | at most 150 | | 65 added, 0 moved, resized or removed | `scripts/eco_cell_count.py`, sign-off `goals` |
@@ -60,17 +64,22 @@ hand-off views and the density measurement, the bit-accurate model with a
 revision option, the full RTL, the self-checking testbench (12 runs, each
 revision selected by plusarg), coverage and mutants, constraints for
 `func` and `shift`, the flow from synthesis to GDS with two rounds of
-repair and a closure stage on the routed layout, and the revision B ECO
-stage with its cell count. The same `make signoff` built and read back the
-hand-off views of both revisions (`make views`). Setup at sign-off rose from +0.037 ns (run 010)
-to +0.113 ns, above the 0.1 ns aimed at for the ECO.
+repair and a closure stage on the routed layout, the revision B ECO
+stage with its cell count, and release 1.0 (run 013): both revisions
+SIGNOFF PASS with `--release` from a clean clone in one `make signoff`,
+which also built and read back the hand-off views of both revisions. Setup
+at sign-off rose from +0.037 ns (run 010) to +0.113 ns, above the 0.1 ns
+aimed at for the ECO.
 
-Open:
+Open, and not bars of the sign-off:
 
-- Release 1.0 has not been made: `make signoff SIGNOFF_FLAGS="--release
-  --record"` has not run from a clean checkout with both revisions. Run 011
-  started from run 010's routed database in the working copy, whose stages
-  up to routing are identical to a clean build's.
+- In the clean clone, `lock` was not applicable (no locked limits beside
+  it). In the working copy, `signoff lock` passed with signoff 1.6d, and
+  whole runs of both configurations on the same layouts with the lock
+  compared ended SIGNOFF PASS (30 and 31 checks).
+- The release's DRC ran the kit's main rules only, as a release of over
+  10,000 cells does; runs 011 and 012 ran the extra rules on the same
+  databases and found nothing.
 - Hold at fast is held at the repair's 0.05 ns margin (+0.051 ns in
   revision A, +0.047 ns (fast) in revision B), mostly on scan hops between gated
   branches.
@@ -119,6 +128,6 @@ Other targets:
 | `make revb-synth`, `make revb-final` | revision B's synthesis from the patched copy, and its ECO on revision A's final layout, finished to GDS |
 | `make final-checks`, `make revb-final-checks` | the project's checks on each final layout (scan shift, four-state reset, floorplan targets, SRAM clock lead; revision B also the ECO cell count) |
 | `make views` | hand-off views of both revisions in build/views (integration notes, section 7) |
-| `make signoff` | revision A to GDS, its whole sign-off run beside revision B's ECO and whole sign-off run, both layouts' checks, the cell count and the views; about 2 h 40 min of stages on 6 threads from a clean checkout (run 010), and 85 to 90 minutes for the two sign-off runs side by side |
+| `make signoff` | revision A to GDS, its whole sign-off run beside revision B's ECO and whole sign-off run, both layouts' checks, the cell count and the views; from a clean checkout (run 013, 6 threads, the machine shared): 3 h 2 min to revision A's GDS, 17 minutes for revision B's ECO and GDS, 65 and 70 minutes for the two sign-off runs side by side, and 23 minutes for the checks and views. A release is `make signoff SIGNOFF_FLAGS=--release`; signoff refuses `--record` with `--release`, so figures are recorded by a run of their own (`SIGNOFF_FLAGS=--record`) |
 
 `build/` holds every result and may be a link to a cache folder.
