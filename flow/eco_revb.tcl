@@ -49,8 +49,7 @@ proc find_inst {name} {
     return $inst
 }
 
-# A spare pin leaves its tie; a tie net left without loads goes, so that
-# the tie cell's output is open like any unused spare's
+# A spare pin leaves its tie; the tie net stays, with or without loads
 proc untie {iterm} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -63,13 +62,11 @@ proc untie {iterm} {
     }
     $net setDoNotTouch 0
     $iterm disconnect
-    if {[llength [$net getITerms]] == 1} {
-        $tie setDoNotTouch 0
-        odb::dbNet_destroy $net
-        $tie setDoNotTouch 1
-    } else {
-        $net setDoNotTouch 1
-    }
+    # A tie net whose last load leaves stays, without loads, on its tie cell:
+    # the tie cell keeps its output net as in the base, so the netlist of
+    # revision B holds every cell of revision A (a tie cell with an open
+    # output reads as removed). Its old wire goes with the other changed nets.
+    $net setDoNotTouch 1
 }
 
 # Nearest free spares first: every pairing of a target and a spare, closest
