@@ -574,8 +574,9 @@ revision A it is a register that no output observes.
 
 A later fix uses spares as revision B does: it takes a spare's pins off
 their tie net, connects them, destroys the wires of every changed net and
-routes those nets again. A tie net left without loads is removed, which
-leaves the tie cell's output open. ``scripts/check_spares.py`` checks the
+routes those nets again. A tie net left without loads stays on its tie
+cell, so that every tie cell keeps its output net and the netlist of the
+patched revision holds every cell of the base. ``scripts/check_spares.py`` checks the
 sets on a database and lists every spare with its place and use.
 
 7 Test
