@@ -49,7 +49,8 @@ eco-layers:
 # section must fail
 eco-layers-selftest:
 	mkdir -p $(ECO_CHECKS)
-	python3 scripts/eco_layers.py $(basename $(ECO_START)).def $(basename $(ECO_START)).def | grep -q '^nets with changed routing: 0 '
+	python3 scripts/eco_layers.py $(basename $(ECO_START)).def $(basename $(ECO_START)).def > $(ECO_CHECKS)/same.log
+	grep -q '^nets with changed routing: 0 ' $(ECO_CHECKS)/same.log
 	head -n $$(( $$(grep -n '^END NETS' $(basename $(ECO_START)).def | cut -d: -f1) - 2 )) $(basename $(ECO_START)).def > $(ECO_CHECKS)/short.def
 	! python3 scripts/eco_layers.py $(basename $(ECO_START)).def $(ECO_CHECKS)/short.def
 
