@@ -199,10 +199,10 @@ gives the RTL's behaviour for both reads and for ``held_high``.
 4 Findings on the spare cells and the metal-only ECO
 ====================================================
 
-The plan for release 1.1 (specification, sections 6.7 and 8) was reviewed
-against the requirements before the spare stage was written. The findings
-below changed the plan, and a trial of the spare stage on a copy of the
-placed base, for both revisions' netlists, ran before the full rebuild.
+The findings below concern the plan for release 1.1 (specification,
+sections 6.7 and 8) and changed it before the spare stage was written. A
+trial of the spare stage on a copy of the placed base, for both revisions'
+netlists, ran before the full rebuild.
 
 .. list-table::
    :header-rows: 1
