@@ -222,7 +222,7 @@ netlists, ran before the full rebuild.
      - serious
      - A ``[frozen]`` table that keeps ``placement`` passes a cell added where none was and fillers replaced. Release 1.0's revision B added 65 cells, changed 182 fillers and passed it
      - ``[frozen]`` keeps ``base_layers`` (the same cells in the same places, fill too) with ``placement``, ``clock_tree``, ports, pins, pin order and outline, with no exception. The project writes no GDS comparison of its own, and its cell count stays a reported figure
-     - Trial on the placed base: sign-off ``frozen`` passes on revision B's rewired netlist, and the cell count reads 0 cells changed and 274 pins rewired. Run 017: sign-off ``frozen`` passes with no exception, and the cell count reads 0 cells added, moved, resized or removed and 273 pins rewired.
+     - Trial on the placed base: sign-off ``frozen`` passes on revision B's rewired netlist, and the cell count reads 0 cells changed and 274 pins rewired. Run 017: sign-off ``frozen`` passes with no exception, and the cell count reads 0 cells added, moved, resized or removed and 273 pins rewired; ``frozen``'s figures counted 6 tie cells with an open output as removed. Release 1.1 (run 019, after the ECO keeps such tie nets, run 018): ``frozen`` passes with no exception, its figures read 0 cells added, removed, resized or moved, and the cell count reads 0 and 267 pins rewired.
    * - DR-27
      - minor
      - The plan asked for chains of 753 flip-flops, while release 1.0 has seven clk_dsp chains of 754 and one hclk chain of 211

@@ -42,22 +42,23 @@ keeps its master and place, and the clock tree and scan chains are
 unchanged, so both revisions share every base-layer mask. Only wires and
 vias differ. The layers that the patch changed are listed below, from the
 routing of revision A's and revision B's final DEF files
-(``make eco-layers``, run 017). Of the 153 nets whose routing differs, 63
-are new, 6 tie nets were removed, and the rest are the rewired nets and
-their neighbours, which the router moved.
+(``make eco-layers``, release 1.1, run 019). Of the 156 nets whose routing
+differs, 63 are new, 6 are tie nets that kept their tie cell but lost their
+load, and the rest are the rewired nets and their neighbours, which the
+router moved. No net was removed.
 
 ======  ==============================
 Layer   Nets whose shapes differ
 ======  ==============================
-Metal1  149
-Via1    149
-Metal2  153
-Via2    145
-Metal3  141
-Via3    46
-Metal4  46
-Via4    10
-Metal5  10
+Metal1  150
+Via1    150
+Metal2  155
+Via2    146
+Metal3  143
+Via3    47
+Metal4  47
+Via4    13
+Metal5  13
 ======  ==============================
 
 The supply nets are the same in both revisions, and so are TopVia1,

@@ -28,3 +28,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,std_cell_
 016,2026-12-26,e5d7f82,final,0.129,0.000,0.049,0,0,4324446,1028175,72652,revision A with 682 spare cells and 51 spare flops; SIGNOFF PASS --record 29 checks
 017,2026-12-26,e5d7f82,final,0.129,0.000,0.047,0,0,4324446,1028175,72652,revision B metal-only ECO on run 016; 0 cells added moved or resized; 273 pins rewired; SIGNOFF PASS --record 30 checks with frozen base_layers
 018,2026-12-26,e48fa17,final,0.129,0.000,0.048,0,0,4324446,1028175,72652,revision B ECO keeping loadless tie nets on run 016; 0 cells added removed resized or moved; 267 pins rewired; SIGNOFF PASS 31 checks with lock
+019a,2026-12-26,e48fa17,release,0.129,0.000,0.049,0,0,4324446,1028175,72652,release 1.1 revision A from a clean clone; final.odb byte-identical to run 016; SIGNOFF PASS --release 30 checks with lock
+019b,2026-12-26,e48fa17,release,0.129,0.000,0.048,0,0,4324446,1028175,72652,release 1.1 revision B metal-only ECO on 019a; final.odb byte-identical to run 018; 0 cells changed; 267 pins rewired; SIGNOFF PASS --release 31 checks with lock and frozen base_layers

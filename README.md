@@ -8,7 +8,7 @@ programmed threshold, and runs a 256-point Doppler FFT on each channel. It is
 one flat block in IHP SG13G2 with eight SRAM macros, a 120 MHz datapath clock
 and an AHB-Lite register file on a 100 MHz clock.
 
-![Routed layout of revision A, run 016, every spare cell marked in black](runs/016-final.png)
+![Routed layout of revision A, run 016 (release 1.1's is byte-identical), every spare cell marked in black](runs/016-final.png)
 
 Two revisions ship. Revision A passes both samples of a chirp-buffer word
 with an uncorrectable error to the projection; revision B zeroes them. Both
@@ -18,22 +18,26 @@ only its metal changed: spare gates, buffers and the flag register that the
 base already holds are rewired by a scripted ECO, so the two revisions share
 every base-layer mask.
 
-## Release 1.1 (in progress): figures of the recording run
+## Release 1.1
 
-Release 1.1 adds the spare cells and makes revision B a metal-only ECO. Its
-figures were recorded by `make signoff SIGNOFF_FLAGS=--record` in the
-working copy (runs 016 and 017, commit e5d7f82, whose flow is unchanged
-since d2a15c2; runs/016-spare-base.rst, runs/017-metal-eco.rst). The
-release run itself, `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout, is not made yet. Every figure below is from runs 016 and 017
-unless its row names another run.
+Release 1.1 is run 019 (runs/019-release.rst): `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone at commit e48fa17, made where
+`signoff lock` finds the locked limits, with an empty `build/`, on 6
+threads. Both sign-off runs ended SIGNOFF PASS with the lock compared:
+`SIGNOFF PASS rim: 30 passed` and `SIGNOFF PASS rim_revb: 31 passed`
+(runs/019-signoff-rim.txt, runs/019-signoff-rim_revb.txt). Every project check passed on both
+layouts, and the ECO's cell count read 0 of 150. Revision A's final
+database is byte-identical to run 016's and revision B's to run 018's (md5
+in the release record). Release 1.1 is rebuilt by checking out e48fa17 in
+such a clone and running the same command. Every figure below is from run
+019.
 
-| Target | Limit | Revision A (run 016) | Revision B (run 017) | Source |
+| Target | Limit | Revision A | Revision B | Source |
 |---|---|---|---|---|
 | Sustained rate | one bin per 4,400 cycles | 4,400 cycles | 4,400 cycles | sign-off `bench`, run `workload` |
 | Latency, last input beat to first output beat | constant, at most 6,500 cycles | 5,648, spread 0 | 5,648, spread 0 | sign-off `bench` |
 | clk_dsp and hclk setup, all corners, func and shift | 8.333 ns and 10 ns, uncertainty 0.25 ns, 5% OCV | +0.129 ns (slow, func) | +0.129 ns (slow, func) | sign-off `slack` |
-| Hold, all corners, both modes | 0 ns or better | +0.049 ns (fast) | +0.047 ns (fast) | sign-off `slack` |
+| Hold, all corners, both modes | 0 ns or better | +0.049 ns (fast) | +0.048 ns (fast) | sign-off `slack` |
 | Clock-pin slew, typical | 150 ps | 86 ps | 86 ps | sign-off `clocks` |
 | Slew, capacitance and fanout limits | Liberty and SDC | 0 pins over | 0 pins over | sign-off `electrical` |
 | SRAM clock lead over register leaves (DR-7) | about 1.0 ns at slow; project check 0.70 to 1.30 ns | 1.088 to 1.178 ns | the same tree, check passes | `make final-checks`, `make revb-final-checks` |
@@ -42,10 +46,10 @@ unless its row names another run.
 | Antennas | none | none | none | sign-off `antenna` |
 | Static IR drop | 3% per rail | 0.10% (VDD), 0.12% (VSS) | 0.10% (VDD), 0.12% (VSS) | sign-off `ir` |
 | Power, workload | | 58.8 mW | 58.8 mW | sign-off `power` |
-| DRC and LVS | clean, no waiver | 0 violations (862 rules, extra rules included); LVS clean | 0 violations (862 rules); LVS clean | sign-off `drc`, `lvs` |
+| DRC and LVS | clean, no waiver | 0 violations (the kit's 590 main rules; the recording run 016 also ran its extra rules, 862 in all, clean); LVS clean | 0 violations (590 main rules); LVS clean | sign-off `drc`, `lvs` |
 | Equivalence, RTL comparison, structure, crossings | pass | pass | pass, against revision B's RTL and netlist | sign-off logic checks |
 | Frozen layout (revision B) | base layers, placement, clock tree, ports, pins, pin order, outline | | pass, no exception | sign-off `frozen` |
-| ECO cells added, moved, resized or removed | at most 150 | | 0 by the project's count (273 pins rewired, 63 nets added, 6 tie nets removed); sign-off: 0 added or moved, 152 nets rerouted | `scripts/eco_cell_count.py`, sign-off `frozen`, `goals` |
+| ECO cells added, moved, resized or removed | at most 150 | | 0 by the project's count (267 pins rewired, 63 nets added, 0 removed); sign-off: 0 cells added, removed, resized or moved, 155 nets rerouted | `scripts/eco_cell_count.py`, sign-off `frozen`, `goals` |
 | Mask layers changed by revision B | metal only | | Metal1 to Metal5, Via1 to Via4 | `scripts/eco_layers.py` |
 | Gate-level simulation | every run passes | 24 of 24 | 24 of 24 | sign-off `gatesim` |
 | Coverage and mutants | 90% of lines and branches | 99.1% and 99.1%; 29 of 30 and 20 of 20 mutants caught | 99.1% and 99.1%; 29 of 30 and 20 of 20 | sign-off `coverage`, `mutants` |
@@ -68,7 +72,7 @@ RTL freeze is declared at commit d8d2fb0 (doc/spec.rst, section 6.6), and
 the outline is in the locked limits (die at most 4,421,300 um2). Revision
 B's RTL is revision A's with eco/rim_projection.patch.
 
-Closed in release 1.1's working copy:
+Closed in release 1.1 (run 019, commit e48fa17):
 
 - Spare cells in revision A's base (doc/spec.rst, section 6.7): a stage
   after global placement adds the revision B set beside the sample
@@ -79,10 +83,17 @@ Closed in release 1.1's working copy:
   (run 015) passed the floorplan check, the scan and four-state
   simulations and sign-off's equiv, structure and frozen for both
   revisions' netlists before the rebuild.
-- Revision B by a metal-only ECO (run 017): 0 cells added, moved, resized or
-  removed, 273 pins rewired, `frozen` keeping `base_layers`, placement,
+- Revision B by a metal-only ECO (runs 017 to 019): 0 cells added, moved,
+  resized or removed by the project's count and by sign-off's `frozen`
+  figures, 267 pins rewired, `frozen` keeping `base_layers`, placement,
   clock tree, ports, pins, pin order and outline with no exception. Only
   Metal1 to Metal5 and Via1 to Via4 differ (integration notes, section 2).
+  Run 017's ECO left 6 tie cells with an open output, which sign-off's
+  `frozen` figures counted as removed; from commit e48fa17 the stage keeps
+  such a tie net without loads, and runs 018 and 019 read 0 removed
+  (runs/018-revb-tie-nets.rst).
+- The release clone was made where `signoff lock` finds the locked limits,
+  and `lock` passed in both release runs.
 - Three mutant survivors are now caught by the `overload`, `ecc` and
   `bist` runs (doc/verification.rst, section 3): 29 of 30 mutants and 20
   of 20 in control logic.
@@ -100,17 +111,8 @@ Closed in release 1.1's working copy:
 
 Open:
 
-- Release 1.1 itself: `make signoff SIGNOFF_FLAGS=--release` from a clean
-  checkout, made where the locked limits are found, is not yet run. The
-  figures above come from the recording run in the working copy.
-- Sign-off's `frozen` figures for revision B give 6 cells removed, while
-  its `base_layers` and `placement` items find 0 changes and the project's
-  count finds every cell. The 6 are the tie cells whose outputs the ECO
-  leaves open: on a trial, keeping their nets without loads read 0
-  removed with `structure` still passing (runs/017-metal-eco.rst). The
-  ECO stage was not changed after the recording run.
-- Hold at fast stays at the repair's 0.05 ns margin (+0.049 ns in revision A, +0.047 ns in revision B),
-  mostly on scan hops between gated branches.
+- Hold at fast stays at the repair's 0.05 ns margin (+0.049 ns in revision A, +0.048 ns in
+  revision B), mostly on scan hops between gated branches.
 - The mutant `u_cdc_dsp.settle_count[1]` stuck at 1 survives; no port can
   show the shorter wait (doc/verification.rst, section 3). Whether a unit's
   own clock gate closes while it is idle is not observable at the ports and
@@ -124,7 +126,8 @@ Open:
   density minimums over the block (integration notes, section 8).
 - The cell count is well above the requirements' estimate
   (doc/spec.rst, section 6.1), and P is fixed at 2.
-- CI took 30 minutes with a flow build sharing the machine, above the
+- CI took 25.5 minutes on the landing of commit d58c047 (30 minutes in a
+  clean clone at e5d7f82 with a flow build sharing the machine), above the
   20 minutes aimed at; the mutants check grew by about a minute with the
   longer runs.
 
@@ -167,7 +170,7 @@ Other targets:
 | `make spare-check`, `make spare-picture` | the spare cells of a database, with their list, and the final placement with every spare marked |
 | `make fill-measure` | metal fill's effect on extraction and timing, on a copy of a final database (run 014) |
 | `make views` | hand-off views of both revisions in build/views (integration notes, section 7) |
-| `make signoff` | revision A to GDS, its whole sign-off run beside revision B's ECO and whole sign-off run, both layouts' checks, the cell count and the views. From a clean checkout (run 013, 6 threads, the machine shared) it took 3 h 2 min to revision A's GDS and about 2 hours more; in the working copy (runs 016 and 017) revision B's ECO took 20 minutes to its GDS |
+| `make signoff` | revision A to GDS, its whole sign-off run beside revision B's ECO and whole sign-off run, both layouts' checks, the cell count and the views. From a clean checkout (release 1.1, run 019, 6 threads) it took 3 h 3 min to revision A's GDS and 2 h 7 min more: revision B's synthesis, ECO and GDS in 33 minutes beside revision A's sign-off (67 minutes), revision B's sign-off in 67 minutes, and the checks and views in 26 |
 
 A release is `make signoff SIGNOFF_FLAGS=--release` in a fresh clone made
 where `signoff lock` finds the locked limits, so that the release compares
