@@ -93,7 +93,8 @@ open when it removes their last load's net. A check on run 015's routed
 trial confirmed it: with those six tie outputs put back on nets of their
 own without loads, ``frozen`` read 0 cells removed and ``structure`` still
 passed, against 6 removed without them. The stage was not changed after
-this run was recorded. The goal of at most 150 cells added or moved reads
+this run was recorded; commit e48fa17 changed it so, and runs 018 and 019
+read 0 removed. The goal of at most 150 cells added or moved reads
 0.
 
 ==========================  =================  =================
