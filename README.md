@@ -126,8 +126,9 @@ Open:
   density minimums over the block (integration notes, section 8).
 - The cell count is well above the requirements' estimate
   (doc/spec.rst, section 6.1), and P is fixed at 2.
-- CI took 25.5 minutes on the landing of commit d58c047 (30 minutes in a
-  clean clone at e5d7f82 with a flow build sharing the machine), above the
+- CI took 24 minutes in a clean clone with an empty HOME at commit 8222408
+  (25.5 minutes on the landing of d58c047, 30 at e5d7f82 with a flow build
+  sharing the machine), above the
   20 minutes aimed at; the mutants check grew by about a minute with the
   longer runs.
 
