@@ -525,6 +525,22 @@ Die            2,961.12 x 1,493.10 um
 Any later RTL change needs a reason from a report, a review or a failing
 test, and the commit gives it.
 
+Release 1.2 changes the block exponent of the covariance unit, cycle for
+cycle. With metal fill, the worst path of release 1.1 ran from an
+``excess`` register through the 22-bit search for the highest bit of
+``mask_final`` and the ``normalize`` select's fanout across the
+chirp-buffer island to ``a_im23`` (+0.027 ns at the slow corner with the
+first trial fill, against +0.129 ns without fill). Placement could not
+shorten it, because the select's loads lie on both sides of cb1. Each
+``excess`` register now holds a thermometer code (bit b set where the sign
+differs in bit 14 + b or above), formed in the cycle of the addition, and
+the exponent is the count of ones in ``mask_final``, two gate levels deep.
+The exponent is the same in every cycle, the internal ``excess`` and
+``mask`` contents differ, and the schedule and latency are unchanged. The
+outline stays frozen: the floorplan keeps the core of the table above
+whatever the synthesis estimate gives (2,933.28 x 1,466.64 um for the new
+netlist).
+
 6.7 Spare cells
 ---------------
 

@@ -65,8 +65,14 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width  [expr {[$site getWidth] / double($dbu)}]
 set row_height  [expr {[$site getHeight] / double($dbu)}]
-set core_height [expr {round(sqrt($core_area / $::env(RIM_ASPECT)) / $row_height) * $row_height}]
-set core_width  [expr {round($::env(RIM_ASPECT) * $core_height / $site_width) * $site_width}]
+set estimate_height [expr {round(sqrt($core_area / $::env(RIM_ASPECT)) / $row_height) * $row_height}]
+set estimate_width  [expr {round($::env(RIM_ASPECT) * $estimate_height / $site_width) * $site_width}]
+puts [format "Core estimate %.2f x %.2f um" $estimate_width $estimate_height]
+
+# The outline was frozen with the RTL, so a later netlist keeps its core
+# (389 rows) whatever the estimate gives.
+set core_height 1470.42
+set core_width  2940.96
 
 puts [format "Cells %.0f um2 (%d flops), scan %.0f um2, final estimate %.0f um2, macros %.0f um2" \
           $cell_area $flops $scan_area $final_cells $macro_area]

@@ -64,6 +64,8 @@ module rim_covariance (
     logic                  pending_bit   [2];
     logic [HIGH-1:0]       high_total    [2];
 
+    logic [MASK_WIDTH-1:0] sign_change [2];
+    logic [MASK_WIDTH-1:0] excess_next [2];
     logic [MASK_WIDTH-1:0] excess [2];
     logic [MASK_WIDTH-1:0] mask;
     logic [MASK_WIDTH-1:0] mask_final;
@@ -268,25 +270,42 @@ module rim_covariance (
     // Block exponent
     // ------------------------------------------------------------------------
 
-    // A bit of the excess is set when the value just completed differs from
-    // its sign in that bit, counted from bit 14. The mask gathers the excess
+    // Bit b of the excess is set when the value just completed differs from
+    // its sign in bit 14 + b or in any bit above. The mask gathers the excess
     // of a chirp from step 0 on, and at normalize[1] the excess of step 7
     // joins it directly.
+    always_comb begin
+        for (int r = 0; r < 2; r++) begin
+            sign_change[r] = {high_total[r][HIGH-2:0], ring[r][STEPS-1][LOW-1:14]}
+                          ^ {MASK_WIDTH{high_total[r][HIGH-1]}};
+            for (int b = 0; b < MASK_WIDTH; b++) begin
+                excess_next[r][b] = |(sign_change[r] >> b);
+            end
+        end
+    end
+
     always_ff @(posedge gclk) begin
         for (int r = 0; r < 2; r++) begin
-            excess[r] <= {high_total[r][HIGH-2:0], ring[r][STEPS-1][LOW-1:14]}
-                       ^ {MASK_WIDTH{high_total[r][HIGH-1]}};
+            excess[r] <= excess_next[r];
         end
         mask <= (step[3] ? '0 : mask) | excess[0] | excess[1];
     end
 
     assign mask_final = mask | excess[0] | excess[1];
 
+    // The exponent is the number of bits set in mask_final. The search for
+    // the highest bit set is done ahead of the excess registers, in the cycle
+    // of the addition, because normalize[1] has the decode, its fanout across
+    // the chirp-buffer island and the shifters in one cycle. Bit k of the
+    // count is set where the count lies in an upper half of 2^(k+1).
     always_comb begin
+        logic [63:0] filled;
+
+        filled        = 64'(mask_final);
         exponent_next = '0;
-        for (int b = 0; b < MASK_WIDTH; b++) begin
-            if (mask_final[b]) begin
-                exponent_next = 5'(b + 1);
+        for (int k = 0; k < 5; k++) begin
+            for (int m = 1 << k; m <= MASK_WIDTH; m += 1 << (k + 1)) begin
+                exponent_next[k] = exponent_next[k] | (filled[m-1] & ~filled[m+(1<<k)-1]);
             end
         end
     end
