@@ -17,6 +17,7 @@ include flow/revb.mk
 include flow/eco.mk
 include flow/views.mk
 include flow/fill.mk
+include flow/fill_timing.mk
 include flow/fill_checks.mk
 
 .PHONY: ci test-model cases function function-revb functions power-sources power-sources-check signoff final-checks

@@ -84,7 +84,15 @@ def routed(block):
     return any(net.getWire() is not None for net in block.getNets() if not net.isSpecial())
 
 
-def annotate(design, block):
+def annotate(design, block, late=None, early=None):
+    if late or early:
+        for bound, folder in (("max", late), ("min", early)):
+            for corner in CORNERS:
+                spef = os.path.join(folder, f"final_{corner}.spef")
+                if not os.path.exists(spef):
+                    sys.exit(f"check_clock_lead: {spef} does not exist")
+                tcl(design, f"read_spef -corner {corner} -{bound} {spef}")
+        return f"bounded, late {late}, early {early}"
     if not routed(block):
         tcl(design, "estimate_parasitics -placement")
         return "placement estimate"
@@ -134,7 +142,12 @@ def main():
     parser.add_argument("--sdc", default="constraints/rim.sdc")
     parser.add_argument("--expect-lead", type=float, default=1.0, help="ns, slow corner")
     parser.add_argument("--tolerance", type=float, default=0.3, help="ns either side of the expected lead")
+    parser.add_argument("--spef-max", help="folder of final_slow.spef and final_fast.spef for late paths")
+    parser.add_argument("--spef-min", help="folder of the same for early paths")
+    parser.add_argument("--threads", type=int)
     arguments = parser.parse_args()
+    if bool(arguments.spef_max) != bool(arguments.spef_min):
+        sys.exit("check_clock_lead: --spef-max and --spef-min go together")
 
     for path in (arguments.odb, arguments.sdc):
         if not os.path.exists(path):
@@ -143,9 +156,11 @@ def main():
 
     tech = Tech()
     design = Design(tech)
+    if arguments.threads:
+        tcl(design, f"set_thread_count {arguments.threads}")
     load(design, arguments.odb, arguments.sdc)
     block = design.getBlock()
-    parasitics = annotate(design, block)
+    parasitics = annotate(design, block, arguments.spef_max, arguments.spef_min)
     tcl(design, TCL_PROCS)
     tcl(design, "sta::worst_slack -max")
 
@@ -224,4 +239,5 @@ def main():
     sys.exit(1 if failures else 0)
 
 
-main()
+if __name__ == "__main__":
+    main()
