@@ -17,6 +17,7 @@ include flow/revb.mk
 include flow/eco.mk
 include flow/views.mk
 include flow/fill.mk
+include flow/fill_stage.mk
 include flow/fill_timing.mk
 include flow/fill_checks.mk
 
@@ -68,30 +69,36 @@ power-sources-check: $(RIM_BUILD)/4_pdn.odb
 # Sign-off
 # ============================================================================
 
-# Revision A is built to GDS, then its whole sign-off run goes side by side
-# with revision B's ECO and its whole sign-off run, each in a folder of its
-# own. Revision B's run also reads its patched sources, design.json and
-# synthesised netlist, so revb-synth is built ahead of it. The project's
-# checks, the ECO's cell count and the hand-off views follow, and the target
-# fails if either run or any check does. signoff refuses --record together
-# with --release: a release compares its figures with runs/signoff.csv as
+# Revision A is built to its filled GDS. Its whole sign-off run then goes
+# side by side with revision B's ECO and fill. Once revision B is filled, its
+# whole sign-off run goes side by side with the project's checks of both
+# layouts (timing with fill among them), their density runs and the XOR of
+# the two GDS files, each in a folder of its own. Revision B's run also
+# reads its patched sources, design.json and synthesised netlist, so
+# revb-synth is built ahead of it. The views follow, and the target fails if
+# either run or any check does. signoff refuses --record together with
+# --release: a release compares its figures with runs/signoff.csv as
 # recorded by an earlier run.
 signoff: power-sources-check
 	$(MAKE) final
 	mkdir -p $(SIGNOFF_OUT)
+	rm -f $(SIGNOFF_OUT)/*.status
 	status=0; \
 	( $(SIGNOFF) run signoff/rim.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rim \
 	      > $(SIGNOFF_OUT)/rim.log 2>&1; echo $$? > $(SIGNOFF_OUT)/rim.status ) & \
 	$(MAKE) revb-synth revb-final || status=1; \
 	if [ $$status = 0 ]; then \
-	    $(SIGNOFF) run signoff/rim_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rim_revb \
-	        > $(SIGNOFF_OUT)/rim_revb.log 2>&1 || status=1; \
+	    ( $(SIGNOFF) run signoff/rim_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rim_revb \
+	          > $(SIGNOFF_OUT)/rim_revb.log 2>&1; echo $$? > $(SIGNOFF_OUT)/rim_revb.status ) & \
+	    $(MAKE) final-checks || status=1; \
+	    $(MAKE) revb-final-checks || status=1; \
+	    $(MAKE) fill-checks || status=1; \
 	fi; \
 	wait; \
 	tail -n 3 $(SIGNOFF_OUT)/rim.log $(SIGNOFF_OUT)/rim_revb.log; \
-	test "$$(cat $(SIGNOFF_OUT)/rim.status)" = 0 || status=1; \
-	$(MAKE) final-checks || status=1; \
-	$(MAKE) revb-final-checks || status=1; \
+	for run in rim rim_revb; do \
+	    test "$$(cat $(SIGNOFF_OUT)/$$run.status 2>/dev/null)" = 0 || { echo "signoff: $$run did not pass"; status=1; }; \
+	done; \
 	$(MAKE) views || status=1; \
 	exit $$status
 
@@ -103,6 +110,8 @@ final-checks: final
 	$(MAKE) floorplan-final-check floorplan-final-selftest
 	$(MAKE) clock-lead-check clock-lead-selftest
 	$(MAKE) spare-check SPARE_DB=$(RIM_BUILD)/final.odb
+	$(MAKE) fill-stage-selftest
+	$(MAKE) -j 2 filled-timing filled-timing-selftest
 
 # ============================================================================
 # Continuous integration

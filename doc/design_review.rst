@@ -234,3 +234,45 @@ netlists, ran before the full rebuild.
      - The flag register carries the name that revision B's synthesis gives it in both revisions, so nothing is renamed. In revision A it is a register that no output observes
      - Trial on the placed base: ``equiv`` and ``structure`` pass for revision A with the spares, and ``equiv``, ``structure`` and ``frozen`` for revision B's netlist. Run 017: ``frozen`` and ``equiv`` pass on revision B's final layout, and ``equiv`` passes on revision A's (run 016).
 
+5 Findings on the filled block
+==============================
+
+The findings below concern the plan for release 1.2, in which the block
+fills its own layers and is timed with that fill (specification, section
+6.8). They changed the plan before the fill stage was written, and a trial
+on copies of release 1.1's final layouts ran before the rebuild.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-29
+     - serious
+     - Closure repairs revision A only, and revision B is made afterwards by its metal-only ECO and filled. Revision B may change no instance, its ECO reroutes 155 nets beside the worst paths, and its metal fill follows its own wiring. With 0.129 ns of setup and fill costing about 0.11 ns, revision B could miss setup with no remedy
+     - Each closure round makes revision B by its ECO on that round's revision A, and fills and times both. Every repair lives in the base, revision A keeps a stated setup reserve for revision B, and revision B's only remedies are routing, its keep-out grading and the spare set's delay cells
+     - The closure stage repairs revision A against the bounded analysis with a setup margin of 0.15 ns, of which 0.05 ns is the reserve for revision B (specification, section 6.9). Run 020, on release 1.1's layouts with the trial fill: revision A -0.039 ns and revision B -0.035 ns at slow, which release 1.1 cannot repair in revision B alone. The filled timing of both revisions in a closure round and in the release run is still to be made (open)
+   * - DR-30
+     - serious
+     - Release 1.1's ``make signoff`` took 5 h 10 min on 6 threads. Closure rounds with ECO reroutes, fill, extractions, timing sessions and DRC on a filled GDS would take it to 6 to 6.5 hours
+     - Each new stage is timed in the trial and given a budget, the extractions and timing sessions run side by side, and ``make signoff`` from a clean checkout must end within about five and a half hours
+     - Run 020 times each new stage (fill classes, generator, merge, density runs, filled extraction and timing sessions) and gives a budget for ``make signoff``. The release run's timeline is still to be made (open)
+   * - DR-31
+     - serious
+     - Slack depends on launch against capture, so neither the grounded-fill nor the unfilled extraction bounds hold. A capture leaf that gets its full fill load while its data gets little is worse than either shows, and a fast Liberty view made from the grounded extraction has too long a clock-to-output and hides hold misses at the chip
+     - Each corner is timed in one analysis with the grounded-fill parasitics on late paths and the unfilled ones on early paths. Setup, hold, the SRAM clock lead and macro hold are judged on it. The SPEF is handed over in both bounds, and each Liberty view states its bound
+     - The filled timing check (``make filled-timing``, ``scripts/check_filled_timing.py``) on both revisions at slow and fast, func and shift, with its self-tests. Run 020: hold at fast reads +0.028 ns in bounds against +0.049 ns without fill, the SRAM clock lead 1.092 to 1.196 ns, macro hold +0.204 ns at fast. The views state the bound of each Liberty model and carry the SPEF in both bounds
+   * - DR-32
+     - serious
+     - The plan took the kit's SRAM layouts as empty. They carry 35 to 48% on Activ and Metal1 to Metal4, so the windows at 5.3% (Metal2) and 2.6% (Metal4) are the macro-free ones. Fill aimed by the plan would go into the macro pin-access bands, where nets already gain most from fill (``sp0_a_din[23]`` +21.9% at 1.0 um)
+     - The fill is aimed at the macro-free windows, each macro's own density is counted in the targets, and the pin-access bands get the largest keep-out. No miss is planned for windows over macros
+     - Run 020: the macro-free windows, at 2.6 to 5.3% before fill on Metal2 to Metal4, reach 27.3 to 53.4% with fill, and every local and global metal rule passes on both revisions. The pin-access bands take the largest keep-out, 3.0 um. ``sp0_a_din[23]`` still gains 49% of capacitance in bounds, which the filled timing covers
+   * - DR-33
+     - serious
+     - Activ is at 32.8% of its 35% global minimum, about 97,000 um2 short. Front-end fill may not lie over any cell, filler cells included, which leaves only the band between core and die and the macro halos, less the kit's spaces to GatPoly, Cont and NWell
+     - No GatPoly fill (24.0% against 15%). The densest legal Activ pattern is computed before the stage is built. If Activ stays under 35%, that is a listed miss with its figure and cause, and the halos and outline stay
+     - Run 020: the densest legal pattern places 214,975 um2 of Activ fill in 11,856 pieces (85% of the legal area), and Activ reaches 37.73% globally and 31.5 to 40.2% in every window, with no listed miss. The density runs of both revisions judge it

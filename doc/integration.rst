@@ -132,25 +132,26 @@ in the repository.
 
 Each views directory contains the files below.
 
-===================  =======================================================
-File                 Content
-===================  =======================================================
-``rim.gds``          Layout, a copy of the final GDS
-``rim.lef``          Abstract, with Metal1 to TopMetal1 blocked over the
-                     whole outline and the supply pins on TopMetal1
-``rim.v``            Final netlist
-``rim_slow.lib``     Timing model, slow corner
-``rim_typ.lib``      Timing model, typical corner
-``rim_fast.lib``     Timing model, fast corner
-``rim_slow.spef``    Parasitics, slow corner
-``rim_typ.spef``     Parasitics, typical corner
-``rim_fast.spef``    Parasitics, fast corner
-``rim_func.sdc``     Constraints, functional mode
-``rim_shift.sdc``    Constraints, scan shift mode
-===================  =======================================================
+======================  =======================================================
+File                    Content
+======================  =======================================================
+``rim.gds``             Layout, a copy of the final GDS with the block's fill
+``rim.lef``             Abstract, with Metal1 to TopMetal1 blocked over the
+                        whole outline and the supply pins on TopMetal1
+``rim.v``               Final netlist
+``rim_slow.lib``        Timing model, slow corner, filled extraction
+``rim_typ.lib``         Timing model, typical corner, filled extraction
+``rim_fast.lib``        Timing model, fast corner, unfilled extraction
+``rim_*.spef``          Parasitics of each corner without fill (early bound)
+``rim_*_filled.spef``   Parasitics of each corner with the fill as grounded
+                        wires (late bound)
+``rim_func.sdc``        Constraints, functional mode
+``rim_shift.sdc``       Constraints, scan shift mode
+======================  =======================================================
 
-The corners use the libraries and parasitics below. All three parasitic
-files come from one extraction with the platform's RC rules. The typical
+The corners use the libraries and parasitics below. Each set of three
+parasitic files comes from one extraction with the platform's RC rules,
+with or without the fill (section 8). The typical
 file is that extraction unscaled, and the slow and fast files scale its
 capacitance unit by 1.12 and 0.88, as sign-off does. Resistance is the same
 in all three.
@@ -198,107 +199,85 @@ Functional constraints      clocks ``clk_dsp`` and ``hclk``
 Shift constraints           clocks ``clk_dsp`` and ``hclk``
 ==========================  ==============================================
 
-8 Density
-=========
+8 Fill and density
+==================
 
-The GDS contains no fill shapes. The standard-cell rows are closed with the
-kit's filler cells ``sg13g2_fill_1``, ``_2``, ``_4`` and ``_8`` (174,511 in
-run 010), which carry their own Metal1 rails and small Activ and GatPoly
-shapes. No decap cells are used, because they break Metal1 spacing (M1.b)
-beside routed wires. No layer has a shape on the kit's filler, no-fill or
-slit datatypes (22, 23 and 24), and the block draws nothing on TopMetal2.
+From release 1.2 the block fills the layers that it draws: Activ, Metal1 to
+Metal5 and TopMetal1 (specification, section 6.8). The chip fills
+TopMetal2 over the block, and nothing else inside the block's outline. The
+block draws no GatPoly fill, since its cells give GatPoly 24.0% of the
+outline against a global minimum of 15%.
 
-The block's sign-off DRC leaves out the density rules, so they were
-measured with the kit's density deck (``run_drc.py --density_only``) on run
-010's final GDS. With no boundary layer in the GDS, the deck takes the
-block's outline (4.42 mm2) as the chip area. The local rules use 800 x 800 um
-windows in 400 um steps, 21 windows over the block. The table gives the
-global density of each layer and the windows below the local minimum of 25%
-(MFil.h, AFil.g2). No window exceeds a local maximum.
+The fill is in the GDS only, as shapes on datatype 22 of each layer in the
+top cell ``rim``. The block's LEF abstract, netlist and database carry none.
+The GDS carries no nofill marker (datatype 23), so the chip's fill flow must
+exclude the block's outline on Activ, Metal1 to Metal5 and TopMetal1 itself,
+for example with nofill shapes over the outline in the chip's own top cell,
+which the kit's fill scripts honour. On GatPoly the kit allows a nofill area
+of at most 400 x 400 um (GFil.i), so the chip's GatPoly fill may enter the
+block's free area, where it keeps the kit's spaces from the block's Activ
+fill (GFil.d). The block was not timed with GatPoly fill.
 
-===========  =======  ============  ===================================
-Layer        Global   Global rule   Windows under 25%
-===========  =======  ============  ===================================
-Activ        32.8%    35% to 55%    none
-GatPoly      24.0%    15% min       not checked locally
-Metal1       24.6%    35% to 60%    11 of 21 (16.5% to 24.6%)
-Metal2       16.0%    35% to 60%    21 of 21 (5.3% to 20.1%)
-Metal3       18.0%    35% to 60%    21 of 21 (5.3% to 23.6%)
-Metal4       16.0%    35% to 60%    21 of 21 (2.6% to 23.0%)
-Metal5        7.8%    35% to 60%    21 of 21 (0.9% to 13.2%)
-TopMetal1     5.9%    25% to 70%    not checked locally
-TopMetal2     0.0%    25% to 70%    not checked locally
-===========  =======  ============  ===================================
+The block's fill keeps half of each layer's fill space inside the outline:
+0.21 um on Activ and Metal1 to Metal5 and 1.5 um on TopMetal1. Chip metal
+beside the block, other than the wires to its pins, must therefore keep
+0.21 um outside the outline on Metal1 to Metal5 (MFil.c) and 1.5 um on
+TopMetal1 (TM1Fil.c), and chip Activ 0.21 um (AFil.c1).
 
-The global rules apply to the whole die, but the local minimum on Metal1 to
-Metal5 fails inside the block's own outline, so metal elsewhere on the die
-can't make it up. The chip's fill flow must therefore run over the whole
-die, the block's area included, on Activ, GatPoly, Metal1 to Metal5,
-TopMetal1 and TopMetal2, keeping the kit's spacing to the block's shapes
-and, on Metal1 to Metal5, the keep-out that the block's timing needs
-(below). TopMetal2 belongs to the chip, and its straps and fill over the block count
-towards TM2.c like any other.
+The fill was trialled on copies of release 1.1's final layouts (run 020).
+The kit's density deck, run over the outline of each filled GDS, found no
+marker on any local or global rule of Activ, GatPoly, Metal1 to Metal5 or
+TopMetal1. Its only marker is TopMetal2's global minimum (TM2.c), which the
+chip's TopMetal2 straps and fill must meet over the whole die. The table
+gives the global density of each layer and the lowest and highest of the
+21 windows of 800 x 800 um, in 400 um steps, on revision A. Revision B
+differs by at most 0.04 points.
 
-The handed-off parasitics contain no fill. Fill beside the block's wires
-adds capacitance that the block's sign-off did not see, and its effect on
-timing was measured by ``make fill-measure`` on copies of release 1.0's
-revision A database (run 014, on run 011's layout) and of release 1.1's
-(run 016's layout, measured again after run 014). The platform's fill rules for
-OpenROAD's ``density_fill`` were applied on Metal1 to Metal5 (2 x 5 um
-shapes, 1.2 um apart), with the keep-out from every shape of the block
-swept from 0.42 um, the kit's least filler space to metal (MFil.c), to
-3.0 um. The platform's own keep-out is 1.0 um. Each filled layout was
-extracted with the flow's extraction (the platform's RC rules, scaled by
-1.12 at slow and 0.88 at fast) and timed with the block's constraints,
-propagated clocks and 5% derates, in functional and scan shift mode.
-Without fill, the same steps give the sign-off figures of each layout.
+===========  ===========  ============  ============  ============
+Layer        Rule         Global        Lowest        Highest
+===========  ===========  ============  ============  ============
+Activ        35% to 55%   37.73%        31.48%        40.17%
+GatPoly      15% min      23.96%        no rule       no rule
+Metal1       35% to 60%   38.07%        35.85%        42.59%
+Metal2       35% to 60%   40.81%        27.33%        50.66%
+Metal3       35% to 60%   43.29%        28.04%        53.37%
+Metal4       35% to 60%   43.55%        30.84%        50.22%
+Metal5       35% to 60%   42.88%        28.91%        50.44%
+TopMetal1    25% to 70%   29.25%        no rule       no rule
+TopMetal2    25% to 70%   0.00%         no rule       no rule
+===========  ===========  ============  ============  ============
 
-OpenRCX ignores OpenROAD's fill objects: with them in place, its extraction
-equals the unfilled one. The fill was therefore drawn as wires of a
-separate ground net, which the extractor sees as grounded neighbours. Fill
-in a GDS floats, and floating fill adds less capacitance than grounded
-fill, so for this pattern the figures are an upper bound. At the 1.0 um
-keep-out, the chirp-buffer data input ``sp0_a_din[23]``, which has fill
-1.0 um from several of its Metal2, Metal3 and Metal4 segments, rises from
-191.4 fF to 233.2 fF (nominal extraction, +21.9%), and the capacitance of
-all nets together rises by 4.8%.
+The fill floats, and the extractor has no model for floating metal, so the
+block is timed in bounds (specification, section 6.9). The fill is drawn
+into a copy of the final database as grounded wires and extracted, which
+gives the most that the fill can add. Each corner is timed with that
+extraction on late paths and the unfilled one on early paths. The
+hand-off therefore carries the SPEF of each corner in both bounds:
+``rim_CORNER_filled.spef`` with the fill as grounded wires, and
+``rim_CORNER.spef`` without fill. The chip's timing should read the first
+as its late and the second as its early parasitics. The slow and typical
+Liberty models are made from the filled extraction and the fast model from
+the unfilled one, and each model states its bound in its first lines.
+Setup must be judged on the slow model and hold on the fast one.
 
-The table gives the worst functional-mode setup slack at slow and hold
-slack at fast for each keep-out, on both layouts.
+On release 1.1's layouts with the trial fill (run 020), the bounded timing
+gave the figures below, against the same sessions without fill. The
+chirp-buffer data input ``sp0_a_din[23]`` gains 49% of capacitance, and all
+nets together 8.7%.
 
-========  ===================  ===================  ===================  ===================
-Keep-out  Setup, slow, 1.0     Hold, fast, 1.0      Setup, slow, 1.1     Hold, fast, 1.1
-========  ===================  ===================  ===================  ===================
-no fill   +0.113 ns            +0.051 ns            +0.129 ns            +0.049 ns
-0.42 um   -0.039 ns (-0.152)   +0.055 ns (+0.004)   -0.031 ns (-0.160)   +0.055 ns (+0.006)
-0.6 um    -0.034 ns (-0.147)   +0.055 ns (+0.004)   -0.018 ns (-0.147)   +0.055 ns (+0.006)
-0.8 um    -0.006 ns (-0.119)   +0.054 ns (+0.003)   +0.003 ns (-0.126)   +0.052 ns (+0.003)
-1.0 um    +0.003 ns (-0.110)   +0.054 ns (+0.003)   +0.017 ns (-0.112)   +0.052 ns (+0.003)
-1.5 um    +0.032 ns (-0.081)   +0.053 ns (+0.002)   +0.050 ns (-0.079)   +0.051 ns (+0.002)
-2.0 um    +0.040 ns (-0.073)   +0.053 ns (+0.002)   +0.059 ns (-0.070)   +0.051 ns (+0.002)
-3.0 um    +0.063 ns (-0.050)   +0.053 ns (+0.002)   +0.079 ns (-0.050)   +0.051 ns (+0.002)
-========  ===================  ===================  ===================  ===================
+==================================  ============  ============  ============
+Figure                              No fill       Revision A    Revision B
+==================================  ============  ============  ============
+Setup WNS, slow, func (ns)          +0.129        -0.039        -0.035
+Hold WNS, fast, both modes (ns)     +0.049        +0.028        +0.028
+Setup WNS, slow, shift (ns)         +23.935       +23.579       +23.580
+Pins over slew or capacitance       0             0             0
+SRAM clock lead, slow (ns)          1.088-1.178   1.092-1.196   1.092-1.193
+clk_dsp mean latency, slow (ns)     2.847         3.009         3.009
+==================================  ============  ============  ============
 
-On release 1.0's layout one endpoint fails below 1.0 um, the covariance
-clock gate's enable, and on release 1.1's the setup fails below 0.8 um. In
-scan shift mode, setup at slow loses 0.11 to 0.29 ns of its 24 ns, and hold
-moves as in functional mode. No pin goes over its slew or capacitance limit
-at any keep-out on either layout.
-
-The chip's fill must therefore keep at least 1.0 um, the platform's own
-keep-out, from the block's shapes on Metal1 to Metal5. On release 1.1's
-layout that leaves 0.017 ns of setup, and 1.5 um leaves 0.050 ns, so the
-larger keep-out is preferred wherever the density rules can still be met
-with it.
-
-Some cases were not measured. Floating fill was not extracted, since the
-extractor has no model for it. Only the platform's pattern was applied.
-At 1.0 um it covers 1.7% (Metal1) to 27.8% (Metal5) of the die, which with
-the block's own metal in the table above still leaves Metal1 to Metal4
-under the global minimum of 35%. A denser pattern at the same keep-out, as
-the density rules will need, adds more capacitance than was measured here.
-The kit's KLayout filler, fill on TopMetal1 and TopMetal2, and Activ and
-GatPoly fill were not applied. The sign-off command was not run on a
-filled layout, and the fill's DRC, its effect on IR drop and revision B were
-not checked. The chip's sign-off must therefore still extract and time the
-block's area with its own fill in place.
+Release 1.1 therefore misses setup with its own fill in both revisions, on
+the ingress ``encode_phase`` paths into the covariance products and the
+covariance ``excess`` paths (-0.039 and -0.016 ns). Release 1.2 changes the
+covariance exponent logic (specification, section 6.6) and repairs
+revision A against the bounded analysis, and its figures replace these.

@@ -562,8 +562,8 @@ Revision B       ``dlygate4sd3_1`` and ``dlygate4sd1_1``, two each        4
 Revision B       ``antennanp``                                            4
 Revision B       flag register ``sdfrbpq_2``                              1
 General          clusters of ``nand2_1`` x2, ``nor2_1`` x2, ``inv_2``   550
-                 x2, ``mux2_1``, ``xor2_1``, ``a21oi_1``, ``o21ai_1``,
-                 ``buf_4``
+                 x2, ``mux2_1``, ``xor2_1``, ``a21oi_1``,
+                 ``o21ai_1``, ``buf_4``
 General          ``sdfrbpq_1``, one in each cluster                      50
 ===============  ====================================================  ======
 
@@ -594,6 +594,92 @@ routes those nets again. A tie net left without loads stays on its tie
 cell, so that every tie cell keeps its output net and the netlist of the
 patched revision holds every cell of the base. ``scripts/check_spares.py`` checks the
 sets on a database and lists every spare with its place and use.
+
+6.8 Fill
+--------
+
+The block fills the layers that it draws: Activ, Metal1 to Metal5 and
+TopMetal1. GatPoly needs no fill, since the cells give it 24.0% against a
+global minimum of 15%. TopMetal2 belongs to the chip, and the block draws
+neither wires nor fill on it. The fill is made by one scripted stage after
+each revision's final database and is written only to the GDS, as shapes
+on the kit's fill datatype 22 in the top cell ``rim``. The database carries
+no fill, so sign-off's comparison of the database with the GDS is not
+affected.
+
+Activ fill is made from the base alone (cells, macros and outline), so both
+revisions carry the same shapes. It lies only where no cell, filler cell or
+macro lies: in the band between core and die, in the macro halos and in
+the row-free strips of the core. The legal area is cut into pieces of at
+most 5 x 5 um on a 5.42 um grid, and pieces narrower than 1.0 um are
+dropped. The metal fill is made from each revision's own wiring. Its legal
+area is cut the same way, with the cell and slot of the table below, and
+each piece keeps the shape of the legal area. Metal1 fill is a strip
+1.3 um high in the middle of each stretch of filler cells, between the
+rails. Metal1 to Metal4 fill stays off the macros, whose layouts block
+those layers.
+
+The keep-out from drawn metal is graded by net. The largest holds for
+clock nets, for every net whose driver has less than 0.5 ns of setup slack
+at the slow corner without fill, and for every signal wire in a macro's
+pin-access band (40 um deep along the pin edge: the 20 um halo and the
+20 um kept free of spare cells). The standard one holds for other signal
+wires, and the kit's least (MFil.c, TM1Fil.c) for supply wires and the
+cells' own metal. The settings per layer are given below, in um.
+
+===========  =====  =====  =====  ========  ========
+Layer        Cell   Slot   Least  Standard  Largest
+===========  =====  =====  =====  ========  ========
+Metal1       5.0    0.42   0.42   0.8       3.0
+Metal2       5.0    0.42   0.42   0.7       3.0
+Metal3       5.0    0.42   0.42   0.8       3.0
+Metal4       5.0    1.2    0.42   1.5       3.0
+Metal5       5.0    2.0    0.42   2.0       3.0
+TopMetal1    8.0    4.0    3.0    3.0       3.0
+===========  =====  =====  =====  ========  ========
+
+TopMetal1 fill also keeps 1.0 um off the Metal5 signal wires below it.
+The kit's density deck, run over the block's outline on each revision's
+final GDS, must find the following. The kit's SRAM layouts carry 35 to 48%
+on Activ and Metal1 to Metal4 and are counted as drawn.
+
+====================  ====================  =========================
+Layer                 Global density        Every 800 x 800 um window
+====================  ====================  =========================
+Activ                 35% to 55%            25% to 65%
+Metal1 to Metal5      35% to 60%            25% to 75%
+TopMetal1             25% to 70%            no rule
+TopMetal2             printed, not judged   no rule
+====================  ====================  =========================
+
+An Activ global figure under 35% would be a listed miss with its cause,
+since no cell, halo or outline may give way to Activ fill.
+
+6.9 Timing with fill
+--------------------
+
+Fill in the GDS floats, and the extractor has no model for floating metal.
+The block is therefore timed in bounds. The fill shapes are drawn into a
+copy of the final database as wires of a ground net and extracted, which
+gives the most capacitance that the fill can add. Each corner is timed in
+one analysis with this extraction on late paths and the extraction without
+fill on early paths (``read_spef -max`` and ``-min``), in func and shift,
+each mode and corner in a session of its own. Launch and capture clocks
+then take opposite bounds, and the clock path that they share is credited
+with the difference. The analysis must give setup of 0 ns or better at
+slow, hold of 0 ns or better at fast, no pin over its slew or capacitance
+limit, the SRAM clock lead of section 6.5 within 0.70 to 1.30 ns and macro
+hold met, in both revisions. Sign-off's own timing, without fill, must pass
+as before.
+
+The closure stage repairs revision A against the same bounds. It streams
+and fills the routed layout as the final stage will, extracts that fill as
+grounded wires and repairs setup to a margin of 0.15 ns, resizing gates
+before it adds buffers, and hold to 0.05 ns. The margin covers the closure's
+own reroute (0.075 ns in run 010) and leaves a reserve of 0.05 ns for
+revision B, whose metal-only ECO reroutes about 155 nets and can resize
+nothing. Revision B's remedies are its routing, its keep-out grading and the
+spare set's delay cells.
 
 7 Test
 ======

@@ -14,7 +14,8 @@ STAGE_detail_route = $(STAGE_COMMON) flow/detail_route.tcl $(RIM_BUILD)/9_groute
 STAGE_eco          = $(STAGE_COMMON) flow/eco_extract.tcl flow/eco.tcl flow/eco_common.tcl flow/parasitics.tcl
 STAGE_eco1         = $(STAGE_eco) $(RIM_BUILD)/10_droute.odb
 STAGE_eco2         = $(STAGE_eco) $(RIM_BUILD)/11_eco.odb
-STAGE_closure      = $(STAGE_COMMON) flow/eco_extract.tcl flow/eco_closure.tcl flow/eco_common.tcl flow/parasitics.tcl $(RIM_BUILD)/12_eco.odb
+STAGE_closure      = $(STAGE_COMMON) flow/eco_extract.tcl flow/eco_closure.tcl flow/eco_common.tcl flow/parasitics.tcl \
+                     $(CLOSURE_FILL_SCRIPTS) $(RIM_BUILD)/12_eco.odb
 STAGE_finish       = $(STAGE_COMMON) flow/finish.tcl flow/cts_measure.tcl flow/parasitics.tcl $(RIM_BUILD)/13_closure.odb
 STAGE_gds          = flow/config.mk flow/finish_gds.py $(RIM_BUILD)/final.def
 
@@ -63,10 +64,32 @@ $(RIM_BUILD)/12_eco.odb: $(STAMPS)/eco2.sha
 	ECO_INPUT=11_eco.odb ECO_OUTPUT=12_eco.odb $(OPENROAD) -log $(LOGS)/12_eco.log flow/eco.tcl
 
 # Pins over their limits after routing, and setup to a margin that covers
-# the reroute
+# the reroute. The repair reads the bounded analysis: the layout is streamed
+# and filled as the final one will be, and its fill is extracted as grounded
+# wires for the late paths.
+CLOSURE_FILL         = $(RIM_BUILD)/closure_fill
+CLOSURE_FILL_THREADS ?= $(NUM_CORES)
+CLOSURE_FILL_SCRIPTS = flow/closure_copy.tcl flow/finish_gds.py flow/fill_classes.tcl flow/fill_generate.py flow/fill_timing.tcl
+
 $(RIM_BUILD)/13_closure.odb: $(STAMPS)/closure.sha
 	ECO_INPUT=12_eco.odb ECO_OUTPUT=13_closure.odb $(OPENROAD) -log $(LOGS)/13_closure_extract.log flow/eco_extract.tcl
-	ECO_INPUT=12_eco.odb ECO_OUTPUT=13_closure.odb $(OPENROAD) -log $(LOGS)/13_closure.log flow/eco_closure.tcl
+	rm -rf $(CLOSURE_FILL)
+	mkdir -p $(CLOSURE_FILL)
+	cp $(RIM_BUILD)/12_eco.odb $(CLOSURE_FILL)/final.odb
+	cp $(RIM_BUILD)/13_closure_slow.spef $(CLOSURE_FILL)/final_slow.spef
+	CLOSURE_COPY=$(CLOSURE_FILL)/final.odb $(OPENROAD) -log $(LOGS)/13_closure_copy.log flow/closure_copy.tcl
+	set -o pipefail; klayout -zz -r flow/finish_gds.py -rd def_file=$(CLOSURE_FILL)/final.def -rd gds=$(CLOSURE_FILL)/final.gds \
+	    2>&1 | tee $(LOGS)/13_closure_gds.log
+	NUM_CORES=$(CLOSURE_FILL_THREADS) FILL_DB=$(CLOSURE_FILL)/final.odb FILL_CLASSES=$(CLOSURE_FILL)/fill_classes.txt \
+	    FILL_SLACK_THRESHOLD=$(FILL_SLACK_THRESHOLD) $(OPENROAD) -log $(LOGS)/13_closure_classes.log flow/fill_classes.tcl
+	set -o pipefail; python3 flow/fill_generate.py --threads $(CLOSURE_FILL_THREADS) --gds $(CLOSURE_FILL)/final.gds \
+	    --def $(CLOSURE_FILL)/final.def --classes $(CLOSURE_FILL)/fill_classes.txt --out $(CLOSURE_FILL) --layers metal \
+	    2>&1 | tee $(LOGS)/13_closure_fill.log
+	NUM_CORES=$(CLOSURE_FILL_THREADS) FILL_TIMING_DB=$(CLOSURE_FILL)/final.odb FILL_TIMING_STEP=extract \
+	    FILL_TIMING_WORK=$(CLOSURE_FILL)/filled FILL_TIMING_SHAPES=$(CLOSURE_FILL)/fill_shapes.txt FILL_TIMING_FORM=wires \
+	    $(OPENROAD) -log $(LOGS)/13_closure_fill_extract.log flow/fill_timing.tcl
+	ECO_INPUT=12_eco.odb ECO_OUTPUT=13_closure.odb ECO_FILLED=$(CLOSURE_FILL)/filled \
+	    $(OPENROAD) -log $(LOGS)/13_closure.log flow/eco_closure.tcl
 
 eco: $(RIM_BUILD)/13_closure.odb
 
@@ -80,10 +103,11 @@ $(RIM_BUILD)/final.odb $(RIM_BUILD)/final.def $(RIM_BUILD)/final.v &: $(STAMPS)/
 $(RIM_BUILD)/final.gds: $(STAMPS)/gds.sha
 	set -o pipefail; klayout -zz -r flow/finish_gds.py -rd def_file=$(RIM_BUILD)/final.def -rd gds=$@ 2>&1 | tee $(LOGS)/final_gds.log
 
-$(RIM_BUILD)/reports/final.png: $(RIM_BUILD)/final.odb flow/layout_image.py
-	klayout -zz -r flow/layout_image.py -rd boxes=$(RIM_BUILD)/reports/final_boxes.txt -rd image=$@
+$(RIM_BUILD)/reports/final.png: $(RIM_BUILD)/final.odb $(RIM_BUILD)/fill_metal.gds flow/layout_image.py
+	klayout -zz -r flow/layout_image.py -rd boxes=$(RIM_BUILD)/reports/final_boxes.txt -rd image=$@ \
+	    -rd fill=$(RIM_BUILD)/fill_metal.gds
 
-final: $(RIM_BUILD)/final.odb $(RIM_BUILD)/final.gds $(RIM_BUILD)/reports/final.png
+final: $(RIM_BUILD)/final.odb $(RIM_BUILD)/final.gds $(RIM_BUILD)/final_filled.gds $(RIM_BUILD)/reports/final.png
 
 # ============================================================================
 # Checks

@@ -22,11 +22,12 @@ unset_case_analysis [get_ports test_mode]
 # repair_design judges a routed net by its Steiner estimate, which misses the
 # detours around the macros, so the misses of the extracted layout are
 # listed here and mended one pin at a time. The list is taken on the
-# extraction with 10% more capacitance, so that a pin within 10% of its
+# extraction with grounded fill and 10% more capacitance, so that a pin within 10% of its
 # limit is mended too: this stage's own rerouting moves the coupling of the
 # nets beside the ones it changes. A trial that listed with 3% left two pins
 # over after its reroute of 141 nets (a buf_1 net from 0.290 to 0.308 pF).
-read_corner_spefs_with_margin $build/$round.spef 0.10
+set filled $::env(ECO_FILLED)
+read_corner_spefs_with_margin $filled/final.spef 0.10
 report_check_types -max_slew -max_capacitance -violators > $reports/${round}_before.txt
 set report [open $reports/${round}_before.txt]
 set violators {}
@@ -38,7 +39,15 @@ foreach line [split [read $report] \n] {
 }
 close $report
 puts "Pins over their slew or capacitance limit with 10% more capacitance: [llength $violators]"
-read_corner_spefs $build/$round.spef
+
+# Bounded analysis
+# The block is timed with its metal fill drawn as grounded wires on late
+# paths and without fill on early paths, so repair reads the fill stage's
+# extraction of this layout with -max and the unfilled one with -min.
+foreach corner {slow fast} {
+    read_spef -corner $corner -max $filled/final_$corner.spef
+    read_spef -corner $corner -min $build/${round}_$corner.spef
+}
 
 # ============================================================================
 # Snapshot
@@ -190,10 +199,13 @@ foreach inst [get_cells *] {
 puts "Weak drivers on near-critical paths resized: $weak_drivers"
 
 # Run 010's closure claimed +0.112 ns and its routed layout gave +0.037 ns at
-# sign-off, so the reroute of 35 nets cost 0.075 ns. The margin of 0.2 ns
-# leaves 0.1 ns at sign-off for a loss of that size.
+# sign-off, so the reroute of 35 nets cost 0.075 ns. On the bounded analysis
+# the margin of 0.15 ns leaves that loss and a reserve of 0.05 ns for
+# revision B, whose metal-only ECO reroutes about 155 nets and can resize
+# nothing. Gates are resized before any buffer is added.
 set_dont_use [get_lib_cells */sg13g2_buf_1]
-repair_timing -setup -setup_margin 0.20 -repair_tns 100
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin 0.15 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 puts [format "Repaired: setup WNS %.3f TNS %.3f ns at slow, hold WNS %.3f ns at slow, %.3f ns at fast" \
           [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \

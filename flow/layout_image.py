@@ -1,10 +1,11 @@
 # ============================================================================
-# layout_image.py : small PNG of the placed block from its box list
+# layout_image.py : small PNG of the block from its box list
 # ============================================================================
-# Run as: klayout -zz -r flow/layout_image.py -rd boxes=IN.txt -rd image=OUT.png
+# Run as: klayout -zz -r flow/layout_image.py -rd boxes=IN.txt -rd image=OUT.png [-rd fill=FILL.gds]
 import pya
 
 STYLE = {
+    "fill":      (7, 0xe4dcc0, 0),
     "die":       (0, 0x000000, 1),
     "blockage":  (1, 0xd8d8d8, 0),
     "cell":      (2, 0x4a78c8, 0),
@@ -25,6 +26,14 @@ for line in open(boxes):
         raise SystemExit(f"layout_image: bad line {line!r}")
     x0, y0, x1, y1 = (float(value) for value in corners)
     top.shapes(layers[kind]).insert(pya.DBox(x0, y0, x1, y1))
+
+# Metal3 fill, under the cells, shows where the block carries its own fill
+if "fill" in globals():
+    source = pya.Layout()
+    source.read(fill)
+    metal3_fill = source.layer(30, 22)
+    for shape in source.top_cell().shapes(metal3_fill).each():
+        top.shapes(layers["fill"]).insert(shape.dbox)
 
 view = pya.LayoutView()
 view.show_layout(layout, False)

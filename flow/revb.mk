@@ -72,7 +72,7 @@ $(REVB_BUILD)/final.gds: $(REVB_STAMPS)/gds.sha
 	set -o pipefail; klayout -zz -r flow/finish_gds.py -rd def_file=$(REVB_BUILD)/final.def -rd gds=$@ 2>&1 | tee $(REVB_LOGS)/final_gds.log
 
 revb-eco: $(REVB_BUILD)/eco.odb
-revb-final: $(REVB_BUILD)/final.odb $(REVB_BUILD)/final.gds
+revb-final: $(REVB_BUILD)/final.odb $(REVB_BUILD)/final.gds $(REVB_BUILD)/final_filled.gds
 
 # ============================================================================
 # Checks on revision B's layout
@@ -89,3 +89,4 @@ revb-final-checks: revb-final
 	$(MAKE) eco-count
 	$(MAKE) eco-count-selftest
 	$(MAKE) eco-layers eco-layers-selftest
+	$(MAKE) -j 2 filled-timing FILL_TIMING_LAYOUT=$(REVB_BUILD)

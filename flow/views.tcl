@@ -63,13 +63,25 @@ if {$job eq "abstract"} {
 # corners in one session, the fast model gets the slow corner's
 # clock-to-output times.
 if {$job eq "model"} {
+    # The slow and typical models are made from the extraction with the fill
+    # drawn as grounded wires, the most that the fill can add, and the fast model
+    # from the extraction without fill, so that the chip's setup checks take the
+    # late bound and its hold checks the early one.
+    array set extraction [list \
+        slow [list $::env(VIEWS_FILLED)/final_slow.spef "grounded fill (late bound)" \
+                  "Its delays are the largest that the fill allows, so judge hold on the fast model."] \
+        typ  [list $::env(VIEWS_FILLED)/final.spef "grounded fill (late bound)" \
+                  "Floating fill adds less, so its delays are an upper estimate."] \
+        fast [list $layout/final_fast.spef "no fill (early bound)" \
+                  "It leaves out the fill's capacitance, so judge setup on the slow model."]]
+
     set corner $::env(VIEWS_CORNER)
-    array set extraction {slow final_slow.spef typ final.spef fast final_fast.spef}
+    lassign $extraction($corner) spef bound caveat
     foreach lib $::env([string toupper $corner]_LIB_FILES) {
         read_liberty $lib
     }
     read_db $layout/final.odb
-    read_spef $layout/$extraction($corner)
+    read_spef $spef
 
     # Input driving cells are dropped, because a timing model counts the
     # clock port's driving cell into every arc. The chip times its own
@@ -87,7 +99,17 @@ if {$job eq "model"} {
     close $target
 
     read_sdc_strict $work/rim_func_model.sdc
-    write_timing_model -library_name rim_$corner -cell_name rim $views/rim_$corner.lib
+    write_timing_model -library_name rim_$corner -cell_name rim $work/rim_$corner.lib
+
+    # The model states the extraction that it was made from
+    set source [open $work/rim_$corner.lib]
+    set text [read $source]
+    close $source
+    set target [open $views/rim_$corner.lib w]
+    puts $target "/* rim_$corner: written by flow/views.tcl with write_timing_model from the"
+    puts $target "   $corner extraction with $bound. $caveat */"
+    puts -nonewline $target $text
+    close $target
 }
 
 # ============================================================================
@@ -162,6 +184,23 @@ if {$job eq "check"} {
     if {[lsort $ports] ne [lsort $lef_pins]} {
         puts "FAIL  netlist ports and abstract pins differ ([llength $ports] against [llength $lef_pins])"
         incr failures
+    }
+
+    # Extractions in both bounds, and the bound that each model states
+    foreach corner {slow typ fast} {
+        foreach spef [list rim_$corner.spef rim_${corner}_filled.spef] {
+            read_spef $views/$spef
+            puts "spef      $spef read"
+        }
+        set source [open $views/rim_$corner.lib]
+        set header [read $source 400]
+        close $source
+        if {![regexp {extraction with ([a-z ]+) \((late|early) bound\)} $header -> fill bound]} {
+            puts "FAIL  rim_$corner.lib states no extraction bound"
+            incr failures
+        } else {
+            puts "bound     rim_$corner.lib made with $fill, $bound bound"
+        }
     }
 
     # Mode constraints, read one after the other on the netlist

@@ -13,5 +13,5 @@ odb = "build/rim/final.odb"
 [files]
 synth = "build/rim/synth.v"
 odb   = "$odb"
-gds   = "build/rim/final.gds"
+gds   = "build/rim/final_filled.gds"
 

@@ -14,7 +14,7 @@ start = "build/rim/final.odb"
 [files]
 synth = "build/revb/synth.v"
 odb   = "$odb"
-gds   = "build/revb/final.gds"
+gds   = "build/revb/final_filled.gds"
 
 # ============================================================================
 # Frozen layout

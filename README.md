@@ -8,7 +8,7 @@ programmed threshold, and runs a 256-point Doppler FFT on each channel. It is
 one flat block in IHP SG13G2 with eight SRAM macros, a 120 MHz datapath clock
 and an AHB-Lite register file on a 100 MHz clock.
 
-![Routed layout of revision A, run 016 (release 1.1's is byte-identical), every spare cell marked in black](runs/016-final.png)
+![Release 1.1's revision A (run 016's layout) with the block's own fill from run 020: Metal3 fill in beige under the cells, registers in red, other cells in blue, macros in green, TopMetal1 straps in orange, spare cells in black](runs/020-fill-trial.png)
 
 Two revisions ship. Revision A passes both samples of a chirp-buffer word
 with an uncorrectable error to the projection; revision B zeroes them. Both
@@ -17,6 +17,45 @@ base holds 682 spare cells, and revision B is revision A's final layout with
 only its metal changed: spare gates, buffers and the flag register that the
 base already holds are rewired by a scripted ECO, so the two revisions share
 every base-layer mask.
+
+## Release 1.2, in progress
+
+Release 1.2 makes the block own its metal and Activ fill and signs its
+timing with that fill. It is not made yet: release 1.1 stays the released
+one. What has landed:
+
+- The fill stage (doc/spec.rst, section 6.8): one generator draws Activ
+  fill from the base and metal fill on Metal1 to Metal5 and TopMetal1 from
+  each revision's wiring, with the keep-out graded by net class, and the
+  GDS stage merges it. TopMetal2 stays the chip's.
+- The project's density run of the kit's density deck (`make
+  density-check`), which stands in for sign-off's density option, since
+  that runs the deck for a whole chip, TopMetal2 included. It fails on the
+  unfilled GDS (its self-test).
+- The bounded timing with fill (doc/spec.rst, section 6.9, `make
+  filled-timing`): the fill drawn as grounded wires on late paths, no fill
+  on early paths, each mode and corner in a session of its own.
+- A front-end XOR of both revisions' GDS files, fill included (`make
+  gds-xor`), which fails on one moved Activ fill shape.
+- A cycle-exact change of the covariance exponent logic (doc/spec.rst,
+  section 6.6), because the worst path with fill crossed the chirp-buffer
+  island, and the closure stage now repairs against the bounded analysis.
+- Hand-off views with the SPEF in both bounds and Liberty models that
+  state their bound (integration notes, sections 7 and 8).
+
+The trial on copies of release 1.1's layouts (run 020) gave the figures
+below. The timing figures are release 1.1's layout with its new fill, which
+misses setup. The rebuild with the RTL change and the closure against the
+bounds has not reached its final layout in a committed run yet.
+
+| Target | Limit | Revision A | Revision B | Source |
+|---|---|---|---|---|
+| Activ density | 35% to 55% globally, 25% to 65% per window | 37.73%, windows 31.5% to 40.2% | 37.73% (the same fill) | `make density-check`, run 020 |
+| Metal1 to Metal5 density | 35% to 60% globally, 25% to 75% per window | 38.1% to 43.6%, windows 27.3% to 53.4% | within 0.04 points of A | `make density-check`, run 020 |
+| TopMetal1 density | 25% to 70% globally | 29.25% | 29.24% | `make density-check`, run 020 |
+| DRC and LVS with fill | clean | 0 violations with the kit's 862 rules, LVS clean | not run | `signoff run --only drc,lvs`, run 020 |
+| Setup with fill, slow, func | 0 ns or better | -0.039 ns (release 1.1 layout) | -0.035 ns (release 1.1 layout) | `make filled-timing`, run 020 |
+| Hold with fill, fast, both modes | 0 ns or better | +0.028 ns | +0.028 ns | `make filled-timing`, run 020 |
 
 ## Release 1.1
 
@@ -97,11 +136,10 @@ Closed in release 1.1 (run 019, commit e48fa17):
 - Three mutant survivors are now caught by the `overload`, `ecc` and
   `bist` runs (doc/verification.rst, section 3): 29 of 30 mutants and 20
   of 20 in control logic.
-- Fill and timing (run 014, integration notes section 8): the platform's
-  fill at its 1.0 um keep-out costs 0.11 ns of setup and leaves +0.017 ns
-  on run 016's layout (+0.003 ns on release 1.0's); below 0.8 um setup
-  fails. The chip's fill must keep at least 1.0 um from the block's shapes
-  on Metal1 to Metal5.
+- Fill and timing (run 014): the platform's fill at its 1.0 um keep-out
+  cost 0.11 ns of setup and left +0.017 ns on run 016's layout (+0.003 ns
+  on release 1.0's). Release 1.2 replaces this with the block's own fill
+  (run 020).
 - The covariance `normalize` select still crosses the chirp-buffer island
   twice (+0.165 ns). A placement guide for its decode was judged at
   placement and rejected: it made the class -0.918 ns there, since the
@@ -117,13 +155,22 @@ Open:
   show the shorter wait (doc/verification.rst, section 3). Whether a unit's
   own clock gate closes while it is idle is not observable at the ports and
   is not checked.
-- The fill measurement models fill as grounded, an upper bound for
-  floating fill, applies only the platform's pattern and does not cover
-  revision B.
+- Release 1.2 is not made. The rebuild with the covariance change and
+  the closure against the bounded analysis, revision B's ECO on it, both
+  revisions' filled timing, the recording run and the release run are
+  still to come.
+- Release 1.1's layouts miss setup with their own fill (-0.039 ns and
+  -0.035 ns, run 020), on the ingress `encode_phase` paths into the
+  covariance products and on the covariance `excess` paths.
+- Fill is timed as grounded wires, an upper bound for floating fill, and
+  Activ fill is not extracted.
+- The GDS carries no nofill marker for the chip's fill flow, which must
+  exclude the block's outline itself (integration notes, section 8).
 - The macro clock lead is set on placement estimates and is not tuned again
   on the routed layout; it passes the project's check in both revisions.
-- The GDS carries no metal fill, and every metal layer is below the kit's
-  density minimums over the block (integration notes, section 8).
+- Release 1.1's GDS carries no fill, and every metal layer is below the
+  kit's density minimums over the block. Release 1.2's fill stage meets
+  them on the trial (run 020).
 - The cell count is well above the requirements' estimate
   (doc/spec.rst, section 6.1), and P is fixed at 2.
 - CI took 24 minutes in a clean clone with an empty HOME at commit 8222408
@@ -169,9 +216,12 @@ Other targets:
 | `make revb-synth`, `make revb-final` | revision B's synthesis from the patched copy, and its metal-only ECO on revision A's final layout, finished to GDS |
 | `make final-checks`, `make revb-final-checks` | the project's checks on each final layout: scan shift, four-state reset, floorplan targets, SRAM clock lead and spare cells; revision B also the ECO cell count and the changed routing layers (`make eco-count`, `make eco-layers`) |
 | `make spare-check`, `make spare-picture` | the spare cells of a database, with their list, and the final placement with every spare marked |
-| `make fill-measure` | metal fill's effect on extraction and timing, on a copy of a final database (run 014) |
+| `make fill-measure` | the platform's metal fill's effect on extraction and timing, on a copy of a final database (run 014) |
+| `make fill-stage` | each revision's fill shapes and filled GDS (`final_filled.gds`), with the merge's self-test |
+| `make filled-timing` | the bounded timing with fill of a final layout (`FILL_TIMING_LAYOUT=build/revb` for revision B), and `make filled-timing-selftest` |
+| `make fill-checks` | the density runs of both filled GDS files, the front-end XOR of the two, and their self-tests |
 | `make views` | hand-off views of both revisions in build/views (integration notes, section 7) |
-| `make signoff` | revision A to GDS, its whole sign-off run beside revision B's ECO and whole sign-off run, both layouts' checks, the cell count and the views. From a clean checkout (release 1.1, run 019, 6 threads) it took 3 h 3 min to revision A's GDS and 2 h 7 min more: revision B's synthesis, ECO and GDS in 33 minutes beside revision A's sign-off (67 minutes), revision B's sign-off in 67 minutes, and the checks and views in 26 |
+| `make signoff` | revision A to its filled GDS, its whole sign-off run beside its filled timing, revision B's ECO, fill and whole sign-off run, both layouts' checks and filled timing, the density runs, the XOR, the cell count and the views. From a clean checkout (release 1.1, run 019, 6 threads) it took 3 h 3 min to revision A's GDS and 2 h 7 min more: revision B's synthesis, ECO and GDS in 33 minutes beside revision A's sign-off (67 minutes), revision B's sign-off in 67 minutes, and the checks and views in 26 |
 
 A release is `make signoff SIGNOFF_FLAGS=--release` in a fresh clone made
 where `signoff lock` finds the locked limits, so that the release compares
