@@ -32,3 +32,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,std_cell_
 019b,2026-12-26,e48fa17,release,0.129,0.000,0.048,0,0,4324446,1028175,72652,release 1.1 revision B metal-only ECO on 019a; final.odb byte-identical to run 018; 0 cells changed; 267 pins rewired; SIGNOFF PASS --release 31 checks with lock and frozen base_layers
 020a,2026-12-27,70c17be+,fill-trial,-0.039,-0.054,0.028,0,0,4324446,1028175,72652,fill trial on a copy of release 1.1 revision A (run 016 layout); bounded timing with fill; density rules met except TM2.c (chip); drc 862 rules 0 markers and lvs pass on the filled GDS
 020b,2026-12-27,70c17be+,fill-trial,-0.035,-0.051,0.028,0,0,4324446,1028175,72652,fill trial on a copy of release 1.1 revision B (run 018 layout) with revision A's Activ fill; bounded timing with fill; density rules met except TM2.c; front-end XOR with 020a empty
+021,2026-12-27,4405ba5,final,0.018,0.000,0.052,0,,4324446,,,revision A rebuilt with the covariance exponent change and the closure against the bounded analysis (working build); figures are the bounded timing with the final fill; unfilled setup +0.198 hold +0.068; revision B and signoff not run

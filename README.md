@@ -8,7 +8,7 @@ programmed threshold, and runs a 256-point Doppler FFT on each channel. It is
 one flat block in IHP SG13G2 with eight SRAM macros, a 120 MHz datapath clock
 and an AHB-Lite register file on a 100 MHz clock.
 
-![Release 1.1's revision A (run 016's layout) with the block's own fill from run 020: Metal3 fill in beige under the cells, registers in red, other cells in blue, macros in green, TopMetal1 straps in orange, spare cells in black](runs/020-fill-trial.png)
+![Revision A of run 021 (the covariance change, closed against the bounded analysis) with its own fill: Metal3 fill in beige under the cells, registers in red, other cells in blue, macros in green, TopMetal1 straps in orange](runs/021-final.png)
 
 Two revisions ship. Revision A passes both samples of a chirp-buffer word
 with an uncorrectable error to the projection; revision B zeroes them. Both
@@ -43,10 +43,12 @@ one. What has landed:
 - Hand-off views with the SPEF in both bounds and Liberty models that
   state their bound (integration notes, sections 7 and 8).
 
-The trial on copies of release 1.1's layouts (run 020) gave the figures
-below. The timing figures are release 1.1's layout with its new fill, which
-misses setup. The rebuild with the RTL change and the closure against the
-bounds has not reached its final layout in a committed run yet.
+The trial on copies of release 1.1's layouts (run 020) gave the density,
+DRC and LVS figures below, and release 1.1's layouts miss setup with their
+new fill. The rebuild of revision A with the RTL change and the closure
+against the bounded analysis (run 021, in a working build at commit
+4405ba5) meets every target of the filled timing, with one path class near
+its limit. Revision B has not been made on it.
 
 | Target | Limit | Revision A | Revision B | Source |
 |---|---|---|---|---|
@@ -54,8 +56,9 @@ bounds has not reached its final layout in a committed run yet.
 | Metal1 to Metal5 density | 35% to 60% globally, 25% to 75% per window | 38.1% to 43.6%, windows 27.3% to 53.4% | within 0.04 points of A | `make density-check`, run 020 |
 | TopMetal1 density | 25% to 70% globally | 29.25% | 29.24% | `make density-check`, run 020 |
 | DRC and LVS with fill | clean | 0 violations with the kit's 862 rules, LVS clean | not run | `signoff run --only drc,lvs`, run 020 |
-| Setup with fill, slow, func | 0 ns or better | -0.039 ns (release 1.1 layout) | -0.035 ns (release 1.1 layout) | `make filled-timing`, run 020 |
-| Hold with fill, fast, both modes | 0 ns or better | +0.028 ns | +0.028 ns | `make filled-timing`, run 020 |
+| Setup with fill, slow, func | 0 ns or better | +0.018 ns (run 021); -0.039 ns on release 1.1's layout (run 020) | not made on run 021; -0.035 ns on release 1.1's layout (run 020) | `make filled-timing` |
+| Hold with fill, fast, both modes | 0 ns or better | +0.052 ns (run 021); +0.028 ns (run 020) | +0.028 ns (run 020) | `make filled-timing` |
+| SRAM clock lead and macro hold with fill | 0.70 to 1.30 ns; 0 ns or better | 0.919 to 0.978 ns, +0.165 ns at fast (run 021) | | `make filled-timing` |
 
 ## Release 1.1
 
@@ -155,10 +158,13 @@ Open:
   show the shorter wait (doc/verification.rst, section 3). Whether a unit's
   own clock gate closes while it is idle is not observable at the ports and
   is not checked.
-- Release 1.2 is not made. The rebuild with the covariance change and
-  the closure against the bounded analysis, revision B's ECO on it, both
-  revisions' filled timing, the recording run and the release run are
-  still to come.
+- Release 1.2 is not made. Revision B's ECO on run 021's base, its fill
+  and filled timing, the density runs and the XOR on it, the recording run
+  and the release run are still to come.
+- Run 021's filled setup at slow is +0.018 ns on one path class (ingress
+  `encode_phase` into the covariance right product). The closure's reroute
+  took 0.134 ns of its bounded +0.152 ns, so the 0.05 ns reserve for
+  revision B is not there yet.
 - Release 1.1's layouts miss setup with their own fill (-0.039 ns and
   -0.035 ns, run 020), on the ingress `encode_phase` paths into the
   covariance products and on the covariance `excess` paths.
@@ -173,7 +179,8 @@ Open:
   them on the trial (run 020).
 - The cell count is well above the requirements' estimate
   (doc/spec.rst, section 6.1), and P is fixed at 2.
-- CI took 24 minutes in a clean clone with an empty HOME at commit 8222408
+- CI took 27.6 minutes in a clean clone with an empty HOME at commit
+  4405ba5, with flow runs sharing the machine, and 24 minutes at 8222408
   (25.5 minutes on the landing of d58c047, 30 at e5d7f82 with a flow build
   sharing the machine), above the
   20 minutes aimed at; the mutants check grew by about a minute with the
