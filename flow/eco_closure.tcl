@@ -178,7 +178,16 @@ puts "ECO pins: $resized drivers resized, $buffered buffers inserted"
 # slew, then a mux2_1 into 230 fF). A gate near the critical paths with a slow
 # edge takes the next drive strength before the path repair, so that its
 # delay holds when neighbouring wires move.
+#
+# A gate that has no stronger variant gets a buffer beside its output, which
+# then drives the net. Run 021's worst path on the bounded analysis ended in
+# such a gate: an xor2_1 of the covariance right product into 120 fF and
+# 260 um of wire at 1.77 ns of slew (1.47 ns of delay), at +0.018 ns. The
+# list of candidates is taken before any change, so that a buffer added here
+# is not judged again.
 set weak_drivers 0
+set weak_buffered 0
+set weak_outputs {}
 foreach inst [get_cells *] {
     set master [get_property $inst ref_name]
     if {[string match *sdfrb* $master] || [string match *fill* $master] || [string match *antenna* $master]} {
@@ -189,14 +198,23 @@ foreach inst [get_cells *] {
         if {$slack eq "" || $slack eq "INF" || $slack > 0.5 || [get_property $pin slew_max] < 0.6} {
             continue
         }
-        set cell [stronger_cell $master]
-        if {$cell ne ""} {
-            replace_cell $inst $cell
-            incr weak_drivers
-        }
+        lappend weak_outputs [list $inst $master $pin]
     }
 }
-puts "Weak drivers on near-critical paths resized: $weak_drivers"
+foreach entry $weak_outputs {
+    lassign $entry inst master pin
+    set cell [stronger_cell $master]
+    if {$cell ne ""} {
+        replace_cell $inst $cell
+        incr weak_drivers
+    } else {
+        incr weak_buffered
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -location [pin_location $pin] \
+            -buffer_name eco_weak_buffer_$weak_buffered -net_name eco_weak_net_$weak_buffered
+        puts "Weak driver buffered: [get_full_name $pin] ($master)"
+    }
+}
+puts "Weak drivers on near-critical paths resized: $weak_drivers, buffered: $weak_buffered"
 
 # Run 010's closure claimed +0.112 ns and its routed layout gave +0.037 ns at
 # sign-off, so the reroute of 35 nets cost 0.075 ns. On the bounded analysis

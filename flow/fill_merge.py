@@ -17,6 +17,13 @@ TOP = "rim"
 RULES = {(rule["gds"], FILL_DATATYPE): (name, rule) for name, rule in METAL.items()}
 RULES[(ACTIV["gds"], FILL_DATATYPE)] = ("Activ", ACTIV)
 
+# Each filled layer also gets the kit's nofill marker (datatype 23) over the
+# whole outline, so that the chip's fill flow leaves the block's layers
+# alone. TopMetal2 stays open for the chip's fill. GatPoly gets none: the kit
+# allows a GatPoly nofill area of at most 400 x 400 um (GFil.i).
+NOFILL_DATATYPE = 23
+NOFILL_LAYERS = sorted({layer for layer, _ in RULES})
+
 
 def fail(message):
     sys.exit(f"fill_merge: {message}")
@@ -70,6 +77,11 @@ def main():
         if count == 0:
             fail(f"{path} holds no fill shape")
         print(f"fill_merge: {count} shapes from {path}")
+
+    for layer in NOFILL_LAYERS:
+        top.shapes(layout.layer(layer, NOFILL_DATATYPE)).insert(outline)
+    print(f"fill_merge: nofill marker over {outline} on "
+          + ", ".join(f"{layer}/{NOFILL_DATATYPE}" for layer in NOFILL_LAYERS))
 
     options_out = db.SaveLayoutOptions()
     options_out.format = "GDS2"
