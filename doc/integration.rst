@@ -210,13 +210,17 @@ outline against a global minimum of 15%.
 
 The fill is in the GDS only, as shapes on datatype 22 of each layer in the
 top cell ``rim``. The block's LEF abstract, netlist and database carry none.
-The GDS carries no nofill marker (datatype 23), so the chip's fill flow must
-exclude the block's outline on Activ, Metal1 to Metal5 and TopMetal1 itself,
-for example with nofill shapes over the outline in the chip's own top cell,
-which the kit's fill scripts honour. On GatPoly the kit allows a nofill area
-of at most 400 x 400 um (GFil.i), so the chip's GatPoly fill may enter the
-block's free area, where it keeps the kit's spaces from the block's Activ
-fill (GFil.d). The block was not timed with GatPoly fill.
+The GDS marks the layers that the block fills with the kit's nofill marker
+(datatype 23), one rectangle over the whole outline on each of Activ,
+Metal1 to Metal5 and TopMetal1 (1/23, 8/23, 10/23, 30/23, 50/23, 67/23 and
+126/23), in the top cell ``rim``. A chip fill flow that honours the kit's
+nofill layers therefore leaves those layers inside the block alone and
+fills only TopMetal2 over it. A flow that does not read the marker must
+exclude the outline on those layers itself. On GatPoly the kit allows a
+nofill area of at most 400 x 400 um (GFil.i), so the block draws no GatPoly
+marker, and the chip's GatPoly fill may enter the block's free area, where
+it keeps the kit's spaces from the block's Activ fill (GFil.d). The block
+was not timed with GatPoly fill.
 
 The block's fill keeps half of each layer's fill space inside the outline:
 0.21 um on Activ and Metal1 to Metal5 and 1.5 um on TopMetal1. Chip metal

@@ -605,7 +605,11 @@ neither wires nor fill on it. The fill is made by one scripted stage after
 each revision's final database and is written only to the GDS, as shapes
 on the kit's fill datatype 22 in the top cell ``rim``. The database carries
 no fill, so sign-off's comparison of the database with the GDS is not
-affected.
+affected. The same stage draws the kit's nofill marker (datatype 23) over
+the whole outline on each of those seven layers, so that the chip's fill
+flow leaves them alone. TopMetal2 and GatPoly get no marker: TopMetal2 is
+the chip's to fill, and the kit allows a GatPoly nofill area of at most
+400 x 400 um (GFil.i).
 
 Activ fill is made from the base alone (cells, macros and outline), so both
 revisions carry the same shapes. It lies only where no cell, filler cell or
@@ -675,7 +679,11 @@ as before.
 The closure stage repairs revision A against the same bounds. It streams
 and fills the routed layout as the final stage will, extracts that fill as
 grounded wires and repairs setup to a margin of 0.15 ns, resizing gates
-before it adds buffers, and hold to 0.05 ns. The margin covers the closure's
+before it adds buffers, and hold to 0.05 ns. Ahead of that repair, each
+gate on a path with less than 0.5 ns of slack whose output edge is slower
+than 0.6 ns takes its next drive strength, or, where the library has none,
+a buf_4 beside it that drives the net (run 021's worst path ended in an
+xor2_1 driving 260 um of wire at 1.77 ns of slew). The margin covers the closure's
 own reroute (0.075 ns in run 010) and leaves a reserve of 0.05 ns for
 revision B, whose metal-only ECO reroutes about 155 nets and can resize
 nothing. Revision B's remedies are its routing, its keep-out grading and the

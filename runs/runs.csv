@@ -33,3 +33,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,std_cell_
 020a,2026-12-27,70c17be+,fill-trial,-0.039,-0.054,0.028,0,0,4324446,1028175,72652,fill trial on a copy of release 1.1 revision A (run 016 layout); bounded timing with fill; density rules met except TM2.c (chip); drc 862 rules 0 markers and lvs pass on the filled GDS
 020b,2026-12-27,70c17be+,fill-trial,-0.035,-0.051,0.028,0,0,4324446,1028175,72652,fill trial on a copy of release 1.1 revision B (run 018 layout) with revision A's Activ fill; bounded timing with fill; density rules met except TM2.c; front-end XOR with 020a empty
 021,2026-12-27,4405ba5,final,0.018,0.000,0.052,0,,4324446,,,revision A rebuilt with the covariance exponent change and the closure against the bounded analysis (working build); figures are the bounded timing with the final fill; unfilled setup +0.198 hold +0.068; revision B and signoff not run
+022a,2026-12-27,f39aaf5,closure,0.266,0.000,0.052,0,,4324446,,,second closure round from run 021's 12_eco (working build r2test): weak drivers without a stronger variant buffered; bounded timing with final fill; unfilled setup +0.502 hold +0.068; density pass; signoff not run
+022b,2026-12-27,f39aaf5,revb-eco,0.267,0.000,0.052,0,,4324446,,,revision B metal-only ECO on 022a (0 cells added, 77 nets rerouted); bounded timing with its fill; density pass; front-end XOR with 022a empty; signoff not run
