@@ -255,7 +255,7 @@ on copies of release 1.1's final layouts ran before the rebuild.
      - serious
      - Closure repairs revision A only, and revision B is made afterwards by its metal-only ECO and filled. Revision B may change no instance, its ECO reroutes 155 nets beside the worst paths, and its metal fill follows its own wiring. With 0.129 ns of setup and fill costing about 0.11 ns, revision B could miss setup with no remedy
      - Each closure round makes revision B by its ECO on that round's revision A, and fills and times both. Every repair lives in the base, revision A keeps a stated setup reserve for revision B, and revision B's only remedies are routing, its keep-out grading and the spare set's delay cells
-     - The closure stage repairs revision A against the bounded analysis with a setup margin of 0.15 ns, of which 0.05 ns is the reserve for revision B (specification, section 6.9). Run 020, on release 1.1's layouts with the trial fill: revision A -0.039 ns and revision B -0.035 ns at slow, which release 1.1 could not repair in revision B alone. Run 021 (revision A rebuilt with the closure against the bounds): +0.018 ns at slow with fill, short of the 0.05 ns reserve, since the closure's reroute took 0.134 ns. Revision B on that base, and both revisions in the release run, are still to be made (open)
+     - The closure stage repairs revision A against the bounded analysis with a setup margin of 0.15 ns, of which 0.05 ns is the reserve for revision B (specification, section 6.9). Run 020, on release 1.1's layouts with the trial fill: revision A -0.039 ns and revision B -0.035 ns at slow, which release 1.1 could not repair in revision B alone. Run 021 (revision A rebuilt with the closure against the bounds): +0.018 ns at slow with fill, short of the 0.05 ns reserve, on a path that ended in an ``xor2_1`` driving 260 um of wire. Run 022 (the second and last closure round: such drivers without a stronger variant get a buffer) with revision B made by its ECO on it: +0.266 ns (A) and +0.267 ns (B) at slow with fill, hold +0.052 ns in both, in working builds. Both revisions in the release run are still to be made (open)
    * - DR-30
      - serious
      - Release 1.1's ``make signoff`` took 5 h 10 min on 6 threads. Closure rounds with ECO reroutes, fill, extractions, timing sessions and DRC on a filled GDS would take it to 6 to 6.5 hours

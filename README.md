@@ -8,7 +8,7 @@ programmed threshold, and runs a 256-point Doppler FFT on each channel. It is
 one flat block in IHP SG13G2 with eight SRAM macros, a 120 MHz datapath clock
 and an AHB-Lite register file on a 100 MHz clock.
 
-![Revision A of run 021 (the covariance change, closed against the bounded analysis) with its own fill: Metal3 fill in beige under the cells, registers in red, other cells in blue, macros in green, TopMetal1 straps in orange](runs/021-final.png)
+![Revision A of run 022 (the second closure round against the bounded analysis) with its own fill: Metal3 fill in beige under the cells, registers in red, other cells in blue, macros in green, TopMetal1 straps in orange](runs/022-final.png)
 
 Two revisions ship. Revision A passes both samples of a chirp-buffer word
 with an uncorrectable error to the projection; revision B zeroes them. Both
@@ -43,22 +43,27 @@ one. What has landed:
 - Hand-off views with the SPEF in both bounds and Liberty models that
   state their bound (integration notes, sections 7 and 8).
 
-The trial on copies of release 1.1's layouts (run 020) gave the density,
-DRC and LVS figures below, and release 1.1's layouts miss setup with their
-new fill. The rebuild of revision A with the RTL change and the closure
-against the bounded analysis (run 021, in a working build at commit
-4405ba5) meets every target of the filled timing, with one path class near
-its limit. Revision B has not been made on it.
+The trial on copies of release 1.1's layouts (run 020) gave the first
+density, DRC and LVS figures, and release 1.1's layouts miss setup with
+their new fill. Revision A rebuilt with the RTL change and the closure
+against the bounded analysis (run 021) met every filled-timing target with
+one path class at +0.018 ns. The second and last closure round (run 022,
+commit f39aaf5, in working builds) buffers the weak drivers that have no
+stronger variant, and with revision B made on it by its metal-only ECO
+both revisions meet every target below. Sign-off has not been run on these
+layouts: the recording run and the release run rebuild from the RTL.
 
 | Target | Limit | Revision A | Revision B | Source |
 |---|---|---|---|---|
-| Activ density | 35% to 55% globally, 25% to 65% per window | 37.73%, windows 31.5% to 40.2% | 37.73% (the same fill) | `make density-check`, run 020 |
-| Metal1 to Metal5 density | 35% to 60% globally, 25% to 75% per window | 38.1% to 43.6%, windows 27.3% to 53.4% | within 0.04 points of A | `make density-check`, run 020 |
-| TopMetal1 density | 25% to 70% globally | 29.25% | 29.24% | `make density-check`, run 020 |
-| DRC and LVS with fill | clean | 0 violations with the kit's 862 rules, LVS clean | not run | `signoff run --only drc,lvs`, run 020 |
-| Setup with fill, slow, func | 0 ns or better | +0.018 ns (run 021); -0.039 ns on release 1.1's layout (run 020) | not made on run 021; -0.035 ns on release 1.1's layout (run 020) | `make filled-timing` |
-| Hold with fill, fast, both modes | 0 ns or better | +0.052 ns (run 021); +0.028 ns (run 020) | +0.028 ns (run 020) | `make filled-timing` |
-| SRAM clock lead and macro hold with fill | 0.70 to 1.30 ns; 0 ns or better | 0.919 to 0.978 ns, +0.165 ns at fast (run 021) | | `make filled-timing` |
+| Activ density | 35% to 55% globally, 25% to 65% per window | 37.72%, windows 31.8% to 39.8% | 37.72% (the same fill) | `make density-check`, run 022 |
+| Metal1 to Metal5 density | 35% to 60% globally, 25% to 75% per window | 38.05% to 43.70%, windows 25.96% to 51.78% | 38.05% to 43.70%, windows 25.95% to 51.78% | `make density-check`, `density-check-revb`, run 022 |
+| TopMetal1 density | 25% to 70% globally | 29.34% | 29.34% | run 022 |
+| Front-end layers of A and B, fill included | identical | | XOR empty on 12 layers | `make gds-xor`, run 022 |
+| DRC and LVS with fill | clean | 0 violations with the kit's 862 rules, LVS clean (run 020, release 1.1's layout); LVS clean with the nofill markers (run 021's layout) | not run | `signoff run --only drc,lvs` |
+| Setup with fill, slow, func | 0 ns or better | +0.266 ns (run 022); +0.018 ns (run 021) | +0.267 ns (run 022) | `make filled-timing` |
+| Hold with fill, fast, both modes | 0 ns or better | +0.052 ns | +0.052 ns | `make filled-timing`, run 022 |
+| Pins over slew or capacitance with fill | 0 | 0 | 0 | `make filled-timing`, run 022 |
+| SRAM clock lead and macro hold with fill | 0.70 to 1.30 ns; 0 ns or better | 0.919 to 0.980 ns, +0.165 ns at fast | 0.919 to 0.981 ns, +0.165 ns at fast | `make filled-timing`, run 022 |
 
 ## Release 1.1
 
@@ -158,20 +163,17 @@ Open:
   show the shorter wait (doc/verification.rst, section 3). Whether a unit's
   own clock gate closes while it is idle is not observable at the ports and
   is not checked.
-- Release 1.2 is not made. Revision B's ECO on run 021's base, its fill
-  and filled timing, the density runs and the XOR on it, the recording run
-  and the release run are still to come.
-- Run 021's filled setup at slow is +0.018 ns on one path class (ingress
-  `encode_phase` into the covariance right product). The closure's reroute
-  took 0.134 ns of its bounded +0.152 ns, so the 0.05 ns reserve for
-  revision B is not there yet.
+- Release 1.2 is not made. Run 022's figures come from working builds;
+  the recording run (`make signoff SIGNOFF_FLAGS=--record`) and the release
+  run from a clean checkout are still to come.
 - Release 1.1's layouts miss setup with their own fill (-0.039 ns and
   -0.035 ns, run 020), on the ingress `encode_phase` paths into the
   covariance products and on the covariance `excess` paths.
 - Fill is timed as grounded wires, an upper bound for floating fill, and
   Activ fill is not extracted.
-- The GDS carries no nofill marker for the chip's fill flow, which must
-  exclude the block's outline itself (integration notes, section 8).
+- The filled GDS carries the kit's nofill markers over the outline from
+  commit f39aaf5 (integration notes, section 8); LVS passed with them on
+  run 021's layout, and drc with them is first run by the recording run.
 - The macro clock lead is set on placement estimates and is not tuned again
   on the routed layout; it passes the project's check in both revisions.
 - Release 1.1's GDS carries no fill, and every metal layer is below the
