@@ -65,7 +65,9 @@ then resized 10 gates and swapped 8 pins, and hold repair added 3 buffers::
 The same commit adds the kit's nofill marker over the outline on every
 layer the block fills (specification, section 6.8); ``signoff run --only
 lvs`` on run 021's filled GDS with the markers merged passed (11 of 11
-items, 1,183 s). drc with the markers was not run in this round.
+items, 1,183 s). ``signoff run --only drc,lvs -j 4`` on run 022's filled
+GDS of revision A, markers included, passed: drc ran the kit's 862 rules
+with 0 markers (4,786 s on a shared machine) and lvs passed (1,908 s).
 
 Results
 -------
@@ -112,9 +114,10 @@ the 0.05 ns reserve that section 6.9 asks for, and revision B loses 0 to
 Not checked
 -----------
 
-The run started from stages that run 021 made at other thread counts, so
-a clean build at 6 threads places and routes differently; its figures are
-not the release's. The ``signoff`` command, drc with the nofill markers,
-the scan and four-state simulations, the ECO cell count and the eco-layers
-check were not run on these layouts; the recording run does all of them
-on its own clean build.
+The run started from stages that run 021 made at 8 and 10 threads. The
+recording run, built from the RTL in a clean clone at 6 threads with the
+same flow, wrote a revision A ``final.odb`` with the same md5, so the
+placement and routing did not depend on the thread count here. The whole
+``signoff`` run, the scan and four-state simulations, the ECO cell count
+and the eco-layers check were not run on these layouts; the recording run
+does all of them on its own build.

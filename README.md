@@ -59,7 +59,7 @@ layouts: the recording run and the release run rebuild from the RTL.
 | Metal1 to Metal5 density | 35% to 60% globally, 25% to 75% per window | 38.05% to 43.70%, windows 25.96% to 51.78% | 38.05% to 43.70%, windows 25.95% to 51.78% | `make density-check`, `density-check-revb`, run 022 |
 | TopMetal1 density | 25% to 70% globally | 29.34% | 29.34% | run 022 |
 | Front-end layers of A and B, fill included | identical | | XOR empty on 12 layers | `make gds-xor`, run 022 |
-| DRC and LVS with fill | clean | 0 violations with the kit's 862 rules, LVS clean (run 020, release 1.1's layout); LVS clean with the nofill markers (run 021's layout) | not run | `signoff run --only drc,lvs` |
+| DRC and LVS with fill and nofill markers | clean | 0 violations with the kit's 862 rules, LVS clean (run 022) | not run | `signoff run --only drc,lvs`, run 022 |
 | Setup with fill, slow, func | 0 ns or better | +0.266 ns (run 022); +0.018 ns (run 021) | +0.267 ns (run 022) | `make filled-timing` |
 | Hold with fill, fast, both modes | 0 ns or better | +0.052 ns | +0.052 ns | `make filled-timing`, run 022 |
 | Pins over slew or capacitance with fill | 0 | 0 | 0 | `make filled-timing`, run 022 |
@@ -172,8 +172,8 @@ Open:
 - Fill is timed as grounded wires, an upper bound for floating fill, and
   Activ fill is not extracted.
 - The filled GDS carries the kit's nofill markers over the outline from
-  commit f39aaf5 (integration notes, section 8); LVS passed with them on
-  run 021's layout, and drc with them is first run by the recording run.
+  commit f39aaf5 (integration notes, section 8); drc (862 rules) and LVS
+  passed with them on run 022's revision A.
 - The macro clock lead is set on placement estimates and is not tuned again
   on the routed layout; it passes the project's check in both revisions.
 - Release 1.1's GDS carries no fill, and every metal layer is below the
