@@ -21,7 +21,11 @@ XOR_GDS_B ?= $(DENSITY_REVB_GDS)
 DENSITY_CHECK = python3 scripts/check_density.py --def $(DENSITY_DEF) --threads $(FILLCHECK_THREADS) --timeout $(DENSITY_TIMEOUT)
 XOR_CHECK     = python3 scripts/check_gds_xor.py --threads $(FILLCHECK_THREADS)
 
-.PHONY: density-check density-check-revb density-check-selftest gds-xor gds-xor-selftest
+.PHONY: fill-checks density-check density-check-revb density-check-selftest gds-xor gds-xor-selftest
+
+# Both density runs, the XOR and their self-tests. make signoff runs them one
+# at a time; with -j they run side by side, each in a folder of its own.
+fill-checks: density-check-selftest density-check density-check-revb gds-xor-selftest gds-xor
 
 # No GDS file is a prerequisite, so that a check never starts the flow. The
 # scripts fail on a missing file. Each check takes FILLCHECK_THREADS, so the

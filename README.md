@@ -181,8 +181,9 @@ Open:
   them on the trial (run 020).
 - The cell count is well above the requirements' estimate
   (doc/spec.rst, section 6.1), and P is fixed at 2.
-- CI took 27.6 minutes in a clean clone with an empty HOME at commit
-  4405ba5, with flow runs sharing the machine, and 24 minutes at 8222408
+- CI took 27.3 minutes in a clean clone with an empty HOME at commit
+  e1f4411 and 27.6 at 4405ba5, with flow runs sharing the machine, and 24
+  minutes at 8222408
   (25.5 minutes on the landing of d58c047, 30 at e5d7f82 with a flow build
   sharing the machine), above the
   20 minutes aimed at; the mutants check grew by about a minute with the
