@@ -228,26 +228,26 @@ beside the block, other than the wires to its pins, must therefore keep
 0.21 um outside the outline on Metal1 to Metal5 (MFil.c) and 1.5 um on
 TopMetal1 (TM1Fil.c), and chip Activ 0.21 um (AFil.c1).
 
-The fill was trialled on copies of release 1.1's final layouts (run 020).
-The kit's density deck, run over the outline of each filled GDS, found no
-marker on any local or global rule of Activ, GatPoly, Metal1 to Metal5 or
-TopMetal1. Its only marker is TopMetal2's global minimum (TM2.c), which the
-chip's TopMetal2 straps and fill must meet over the whole die. The table
-gives the global density of each layer and the lowest and highest of the
-21 windows of 800 x 800 um, in 400 um steps, on revision A. Revision B
-differs by at most 0.04 points.
+The kit's density deck, run over the outline of each filled GDS of the
+recording run of release 1.2 (run 023), found no marker on any local or
+global rule of Activ, GatPoly, Metal1 to Metal5 or TopMetal1. Its only
+marker is TopMetal2's global minimum (TM2.c), which the chip's TopMetal2
+straps and fill must meet over the whole die. The table gives the global
+density of each layer and the lowest and highest of the 21 windows of
+800 x 800 um, in 400 um steps, on revision A. Revision B differs by at
+most 0.04 points.
 
 ===========  ===========  ============  ============  ============
 Layer        Rule         Global        Lowest        Highest
 ===========  ===========  ============  ============  ============
-Activ        35% to 55%   37.73%        31.48%        40.17%
-GatPoly      15% min      23.96%        no rule       no rule
-Metal1       35% to 60%   38.07%        35.85%        42.59%
-Metal2       35% to 60%   40.81%        27.33%        50.66%
-Metal3       35% to 60%   43.29%        28.04%        53.37%
-Metal4       35% to 60%   43.55%        30.84%        50.22%
-Metal5       35% to 60%   42.88%        28.91%        50.44%
-TopMetal1    25% to 70%   29.25%        no rule       no rule
+Activ        35% to 55%   37.74%        31.84%        39.76%
+GatPoly      15% min      23.95%        no rule       no rule
+Metal1       35% to 60%   38.07%        35.99%        42.45%
+Metal2       35% to 60%   41.51%        25.96%        48.13%
+Metal3       35% to 60%   43.70%        28.62%        51.78%
+Metal4       35% to 60%   43.53%        28.77%        48.34%
+Metal5       35% to 60%   43.28%        30.63%        50.34%
+TopMetal1    25% to 70%   29.34%        no rule       no rule
 TopMetal2    25% to 70%   0.00%         no rule       no rule
 ===========  ===========  ============  ============  ============
 
@@ -264,24 +264,25 @@ Liberty models are made from the filled extraction and the fast model from
 the unfilled one, and each model states its bound in its first lines.
 Setup must be judged on the slow model and hold on the fast one.
 
-On release 1.1's layouts with the trial fill (run 020), the bounded timing
-gave the figures below, against the same sessions without fill. The
-chirp-buffer data input ``sp0_a_din[23]`` gains 49% of capacitance, and all
-nets together 8.7%.
+The bounded timing of release 1.2's layouts (run 023) gave the figures
+below, against the same sessions without fill. Over all nets the fill adds
+9.35% of capacitance.
 
 ==================================  ============  ============  ============
 Figure                              No fill       Revision A    Revision B
 ==================================  ============  ============  ============
-Setup WNS, slow, func (ns)          +0.129        -0.039        -0.035
-Hold WNS, fast, both modes (ns)     +0.049        +0.028        +0.028
-Setup WNS, slow, shift (ns)         +23.935       +23.579       +23.580
+Setup WNS, slow, func (ns)          +0.502        +0.266        +0.267
+Hold WNS, fast, both modes (ns)     +0.068        +0.052        +0.052
+Setup WNS, slow, shift (ns)         +24.569       +24.360       +24.361
 Pins over slew or capacitance       0             0             0
-SRAM clock lead, slow (ns)          1.088-1.178   1.092-1.196   1.092-1.193
-clk_dsp mean latency, slow (ns)     2.847         3.009         3.009
+SRAM clock lead, slow (ns)          0.915-0.974   0.919-0.980   0.919-0.981
+Macro hold, fast (ns)               +0.191        +0.165        +0.165
+clk_dsp mean latency, slow (ns)     2.915         3.061         3.061
 ==================================  ============  ============  ============
 
-Release 1.1 therefore misses setup with its own fill in both revisions, on
-the ingress ``encode_phase`` paths into the covariance products and the
-covariance ``excess`` paths (-0.039 and -0.016 ns). Release 1.2 changes the
-covariance exponent logic (specification, section 6.6) and repairs
-revision A against the bounded analysis, and its figures replace these.
+The worst path with fill runs from the input ``m_axis_tready`` (4.2 ns of
+input budget) into ``u_egress/read_bin``. On release 1.1's layouts the
+trial fill (run 020) gave -0.039 ns (A) and -0.035 ns (B) of setup, on the
+ingress ``encode_phase`` paths into the covariance products and the
+covariance ``excess`` paths, which the covariance change (specification,
+section 6.6) and the closure against the bounded analysis removed.

@@ -8,7 +8,7 @@ programmed threshold, and runs a 256-point Doppler FFT on each channel. It is
 one flat block in IHP SG13G2 with eight SRAM macros, a 120 MHz datapath clock
 and an AHB-Lite register file on a 100 MHz clock.
 
-![Revision A of run 022 (the second closure round against the bounded analysis) with its own fill: Metal3 fill in beige under the cells, registers in red, other cells in blue, macros in green, TopMetal1 straps in orange](runs/022-final.png)
+![Revision A of runs 022 and 023 (byte-identical databases) with its own fill: Metal3 fill in beige under the cells, registers in red, other cells in blue, macros in green, TopMetal1 straps in orange](runs/022-final.png)
 
 Two revisions ship. Revision A passes both samples of a chirp-buffer word
 with an uncorrectable error to the projection; revision B zeroes them. Both
@@ -18,16 +18,29 @@ only its metal changed: spare gates, buffers and the flag register that the
 base already holds are rewired by a scripted ECO, so the two revisions share
 every base-layer mask.
 
-## Release 1.2, in progress
+## Release 1.2, recorded, not yet released
 
 Release 1.2 makes the block own its metal and Activ fill and signs its
-timing with that fill. It is not made yet: release 1.1 stays the released
-one. What has landed:
+timing with that fill. Its figures are recorded (run 023,
+runs/023-record.rst): `make signoff SIGNOFF_FLAGS=--record` in a fresh
+clone of commit f39aaf5, made where `signoff lock` finds the locked
+limits, with an empty `build/`, on 6 threads, gave `SIGNOFF PASS rim: 29
+passed` and `SIGNOFF PASS rim_revb: 30 passed` on the filled GDS files,
+with the lock compared (runs/023-signoff-rim.txt,
+runs/023-signoff-rim_revb.txt). Every project check that make reached
+passed. make itself ended with exit status 2, because its recipe called a
+`fill-checks` target that was not defined; commit 464f9ce defines it, and
+the density runs and the XOR then passed on the same files. The release run
+(`SIGNOFF_FLAGS=--release` from a clean checkout) is not made, so release
+1.1 stays the released one. Every figure below is from run 023.
+
+What release 1.2 adds:
 
 - The fill stage (doc/spec.rst, section 6.8): one generator draws Activ
   fill from the base and metal fill on Metal1 to Metal5 and TopMetal1 from
   each revision's wiring, with the keep-out graded by net class, and the
-  GDS stage merges it. TopMetal2 stays the chip's.
+  GDS stage merges it with the kit's nofill markers over the outline on
+  those layers. TopMetal2 stays the chip's.
 - The project's density run of the kit's density deck (`make
   density-check`), which stands in for sign-off's density option, since
   that runs the deck for a whole chip, TopMetal2 included. It fails on the
@@ -38,32 +51,38 @@ one. What has landed:
 - A front-end XOR of both revisions' GDS files, fill included (`make
   gds-xor`), which fails on one moved Activ fill shape.
 - A cycle-exact change of the covariance exponent logic (doc/spec.rst,
-  section 6.6), because the worst path with fill crossed the chirp-buffer
-  island, and the closure stage now repairs against the bounded analysis.
+  section 6.6), and a closure stage that repairs against the bounded
+  analysis and buffers weak drivers that have no stronger variant (runs
+  021 and 022).
 - Hand-off views with the SPEF in both bounds and Liberty models that
   state their bound (integration notes, sections 7 and 8).
 
-The trial on copies of release 1.1's layouts (run 020) gave the first
-density, DRC and LVS figures, and release 1.1's layouts miss setup with
-their new fill. Revision A rebuilt with the RTL change and the closure
-against the bounded analysis (run 021) met every filled-timing target with
-one path class at +0.018 ns. The second and last closure round (run 022,
-commit f39aaf5, in working builds) buffers the weak drivers that have no
-stronger variant, and with revision B made on it by its metal-only ECO
-both revisions meet every target below. Sign-off has not been run on these
-layouts: the recording run and the release run rebuild from the RTL.
-
 | Target | Limit | Revision A | Revision B | Source |
 |---|---|---|---|---|
-| Activ density | 35% to 55% globally, 25% to 65% per window | 37.72%, windows 31.8% to 39.8% | 37.72% (the same fill) | `make density-check`, run 022 |
-| Metal1 to Metal5 density | 35% to 60% globally, 25% to 75% per window | 38.05% to 43.70%, windows 25.96% to 51.78% | 38.05% to 43.70%, windows 25.95% to 51.78% | `make density-check`, `density-check-revb`, run 022 |
-| TopMetal1 density | 25% to 70% globally | 29.34% | 29.34% | run 022 |
-| Front-end layers of A and B, fill included | identical | | XOR empty on 12 layers | `make gds-xor`, run 022 |
-| DRC and LVS with fill and nofill markers | clean | 0 violations with the kit's 862 rules, LVS clean (run 022) | not run | `signoff run --only drc,lvs`, run 022 |
-| Setup with fill, slow, func | 0 ns or better | +0.266 ns (run 022); +0.018 ns (run 021) | +0.267 ns (run 022) | `make filled-timing` |
-| Hold with fill, fast, both modes | 0 ns or better | +0.052 ns | +0.052 ns | `make filled-timing`, run 022 |
-| Pins over slew or capacitance with fill | 0 | 0 | 0 | `make filled-timing`, run 022 |
-| SRAM clock lead and macro hold with fill | 0.70 to 1.30 ns; 0 ns or better | 0.919 to 0.980 ns, +0.165 ns at fast | 0.919 to 0.981 ns, +0.165 ns at fast | `make filled-timing`, run 022 |
+| Sustained rate; latency | one bin per 4,400 cycles; constant, at most 6,500 cycles | 4,400; 5,648, spread 0 | 4,400; 5,648, spread 0 | sign-off `bench` |
+| Setup, all corners, func and shift, no fill | 8.333 ns and 10 ns, uncertainty 0.25 ns, 5% OCV | +0.502 ns (slow, func) | +0.502 ns | sign-off `slack` |
+| Hold, all corners, both modes, no fill | 0 ns or better | +0.068 ns (fast) | +0.068 ns | sign-off `slack` |
+| Setup with fill, slow, func | 0 ns or better | +0.266 ns | +0.267 ns | `make filled-timing` |
+| Hold with fill, fast, both modes | 0 ns or better | +0.052 ns | +0.052 ns | `make filled-timing` |
+| Pins over slew or capacitance, with and without fill | 0 | 0 | 0 | sign-off `electrical`, `make filled-timing` |
+| SRAM clock lead and macro hold with fill | 0.70 to 1.30 ns; 0 ns or better | 0.919 to 0.980 ns, +0.165 ns at fast | 0.919 to 0.981 ns, +0.165 ns at fast | `make filled-timing` |
+| Activ density | 35% to 55% globally, 25% to 65% per window | 37.74%, windows 31.8% to 39.8% | 37.74% (the same fill) | `make density-check` |
+| Metal1 to Metal5 density | 35% to 60% globally, 25% to 75% per window | 38.07% to 43.70%, windows 25.96% to 51.78% | 38.07% to 43.70%, windows 25.95% to 51.78% | `make density-check`, `density-check-revb` |
+| TopMetal1 density | 25% to 70% globally | 29.34% | 29.34% | `make density-check` |
+| Front-end layers of A and B, fill included | identical | | XOR empty on 12 layers | `make gds-xor` |
+| DRC and LVS on the filled GDS | clean, no waiver | 0 violations with the kit's 862 rules; LVS clean | 0 violations (862 rules); LVS clean | sign-off `drc`, `lvs` |
+| Frozen layout (revision B) | base layers, placement, clock tree, ports, pins, pin order, outline | | pass, no exception | sign-off `frozen` |
+| ECO cells added, moved, resized or removed | at most 150 | | 0 by the project's count (267 pins rewired); sign-off: 0, 154 nets rerouted | `scripts/eco_cell_count.py`, sign-off `frozen`, `goals` |
+| Mask layers changed by revision B | metal only | | Metal1 to Metal5, Via1 to Via4 | `scripts/eco_layers.py` |
+| Scan | 8 chains, shift through every chain | 5,523 flip-flops shifted | 5,523 | `scan_shift_sim.py` |
+| Power, workload | | 58.63 mW | 58.64 mW | sign-off `power` |
+| Cells | about 31,000 (estimate) | 60,058 after synthesis | 60,422 after synthesis | sign-off `size` |
+
+Sign-off's other checks (lock, design, equivalence, RTL comparison,
+structure, crossings, coverage and mutants, gate-level simulation, clocks,
+constraints, routing, antennas, IR drop, macros, goals) passed as listed in
+the excerpts. The trial on release 1.1's layouts (run 020) showed that they
+miss setup with their own fill (-0.039 ns and -0.035 ns).
 
 ## Release 1.1
 
@@ -163,9 +182,15 @@ Open:
   show the shorter wait (doc/verification.rst, section 3). Whether a unit's
   own clock gate closes while it is idle is not observable at the ports and
   is not checked.
-- Release 1.2 is not made. Run 022's figures come from working builds;
-  the recording run (`make signoff SIGNOFF_FLAGS=--record`) and the release
-  run from a clean checkout are still to come.
+- Release 1.2 is recorded (run 023) but not released: the release run
+  from a clean checkout is still to come. The recording make ended with
+  exit status 2 on the undefined `fill-checks` target, after both
+  sign-offs had passed; the density runs and the XOR were run after the
+  fix on the same files.
+- In the recording run, make judged revision B's fill classes stale in
+  `make revb-final-checks` and made revision B's fill and filled GDS again
+  while its sign-off read that file. The new file had the same md5, but
+  the cause was not found (runs/023-record.rst).
 - Release 1.1's layouts miss setup with their own fill (-0.039 ns and
   -0.035 ns, run 020), on the ingress `encode_phase` paths into the
   covariance products and on the covariance `excess` paths.
@@ -231,7 +256,7 @@ Other targets:
 | `make filled-timing` | the bounded timing with fill of a final layout (`FILL_TIMING_LAYOUT=build/revb` for revision B), and `make filled-timing-selftest` |
 | `make fill-checks` | the density runs of both filled GDS files, the front-end XOR of the two, and their self-tests |
 | `make views` | hand-off views of both revisions in build/views (integration notes, section 7) |
-| `make signoff` | revision A to its filled GDS, its whole sign-off run beside its filled timing, revision B's ECO, fill and whole sign-off run, both layouts' checks and filled timing, the density runs, the XOR, the cell count and the views. From a clean checkout (release 1.1, run 019, 6 threads) it took 3 h 3 min to revision A's GDS and 2 h 7 min more: revision B's synthesis, ECO and GDS in 33 minutes beside revision A's sign-off (67 minutes), revision B's sign-off in 67 minutes, and the checks and views in 26 |
+| `make signoff` | revision A to its filled GDS, its whole sign-off run beside its filled timing, revision B's ECO, fill and whole sign-off run, both layouts' checks and filled timing, the density runs, the XOR, the cell count and the views. From a clean checkout (run 023, 6 threads, on a shared machine) it took 2 h 59 min to revision A's filled GDS and 1 h 58 min more: revision B's synthesis, ECO and filled GDS in 26 minutes beside revision A's sign-off (93 minutes), revision B's sign-off in 81 minutes beside both layouts' checks and filled timing, and the views in 9; the density runs and the XOR, which run 023's make did not reach, took 19 minutes side by side afterwards |
 
 A release is `make signoff SIGNOFF_FLAGS=--release` in a fresh clone made
 where `signoff lock` finds the locked limits, so that the release compares
