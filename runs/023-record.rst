@@ -107,6 +107,12 @@ Open
   of date and made revision B's fill and filled GDS again (06:55 to 07:01),
   while revision B's sign-off was reading that GDS. The merge writes a new
   file and renames it, and the new file has the same md5 as run 022's, so
-  the sign-off read the same bytes; why make judged the classes stale was
-  not found.
+  the sign-off read the same bytes. After the run, ``make --debug=b
+  revb-final`` on the same build did it again: it remade the content stamp
+  ``build/revb/fill_inputs.sha`` (content and date unchanged), then printed
+  ``Must remake target 'build/revb/fill_classes.txt'`` with no prerequisite
+  newer than it, and wrote a filled GDS with the same md5 again. Revision
+  A's fill, made by the same pattern rules, was not remade. The cause in
+  the makefiles is not found yet; until it is, every ``make`` of revision
+  B's filled GDS makes its fill again (about 6 minutes).
 - The release run from a clean checkout is still to be made.
