@@ -16,6 +16,13 @@ FILL_GENERATE = python3 flow/fill_generate.py --threads $(FILL_STAGE_THREADS)
 .DELETE_ON_ERROR:
 .PRECIOUS: %/fill_inputs.sha %/fill_classes.txt %/fill_metal.gds %/fill_shapes.txt %/fill_summary.txt
 
+# Each revision's stamp is named here, so that make does not treat it as an
+# intermediate file. GNU make 4.4 counts an intermediate prerequisite whose
+# recipe ran as changed, even when the stamp kept its content and date; revision
+# B's stamp, reached only through the pattern rules, then remade its fill on
+# every make (revision A's stamp is named by fill_activ.gds's rule below).
+.NOTINTERMEDIATE: $(FILL_REVA)/fill_inputs.sha $(FILL_REVB)/fill_inputs.sha
+
 # ============================================================================
 # Content stamps
 # ============================================================================

@@ -112,7 +112,18 @@ Open
   ``build/revb/fill_inputs.sha`` (content and date unchanged), then printed
   ``Must remake target 'build/revb/fill_classes.txt'`` with no prerequisite
   newer than it, and wrote a filled GDS with the same md5 again. Revision
-  A's fill, made by the same pattern rules, was not remade. The cause in
-  the makefiles is not found yet; until it is, every ``make`` of revision
-  B's filled GDS makes its fill again (about 6 minutes).
+  A's fill, made by the same pattern rules, was not remade.
+
+  Cause, found after the run: revision A's stamp is named by the explicit
+  rule of ``fill_activ.gds``; revision B's is reached only through the
+  pattern rules, so GNU make 4.4.1 takes it as an intermediate file, and
+  an intermediate prerequisite whose recipe ran counts as changed even
+  when its content and date were kept. A six-rule makefile with the same
+  structure reproduces it (the second revision's chain is made on every
+  call, the first's not); naming the stamp in ``.NOTINTERMEDIATE`` stops
+  it, and a changed stamp content still remakes the chain.
+  flow/fill_stage.mk now names both revisions' stamps there. On this run's
+  build, after one more remake with the old makefile (same md5
+  ``152ea210f431b18fa629565253d3c4e4``), ``make revb-final`` and ``make
+  final`` with the new one ran no recipe (12 s and 7 s).
 - The release run from a clean checkout is still to be made.

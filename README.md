@@ -189,9 +189,13 @@ Open:
   fix on the same files.
 - In the recording run, make judged revision B's fill classes stale in
   `make revb-final-checks` and made revision B's fill and filled GDS again
-  while its sign-off read that file. The new file had the same md5. A
-  second `make revb-final` on the finished build does the same (about 6
-  minutes); the cause in the makefiles is not found (runs/023-record.rst).
+  while its sign-off read that file; the new file had the same md5. The
+  cause: revision B's content stamp `fill_inputs.sha` was reached only
+  through pattern rules, so GNU make 4.4 took it as an intermediate file
+  and counted it as changed whenever its recipe ran, even with content and
+  date kept. flow/fill_stage.mk now names both stamps in
+  `.NOTINTERMEDIATE`; on run 023's build, `make revb-final` and `make
+  final` then remade nothing (runs/023-record.rst).
 - Release 1.1's layouts miss setup with their own fill (-0.039 ns and
   -0.035 ns, run 020), on the ingress `encode_phase` paths into the
   covariance products and on the covariance `excess` paths.
