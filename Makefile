@@ -21,7 +21,7 @@ include flow/fill_stage.mk
 include flow/fill_timing.mk
 include flow/fill_checks.mk
 
-.PHONY: ci test-model cases function function-revb functions power-sources power-sources-check signoff final-checks
+.PHONY: ci ci-function ci-flow test-model cases function function-revb functions power-sources power-sources-check signoff final-checks
 
 # ============================================================================
 # Model and generated cases
@@ -117,4 +117,16 @@ final-checks: final
 # Continuous integration
 # ============================================================================
 
-ci: test-model functions place-check power-sources-check check-floorplan-selftest scan-sim scan-sim-selftest xcheck-sim xcheck-sim-selftest spare-check spare-check-selftest
+# The function checks and the flow through placement share no file, so they
+# run side by side; the flow's checks after placement run four at a time, each
+# in a work folder of its own. A failure in either half fails make ci.
+CI_FLOW_CHECKS = scan-sim scan-sim-selftest xcheck-sim xcheck-sim-selftest spare-check spare-check-selftest
+
+ci:
+	$(MAKE) -j 2 ci-function ci-flow
+
+ci-function: test-model functions
+
+ci-flow:
+	$(MAKE) -j 1 place-check power-sources-check check-floorplan-selftest
+	$(MAKE) -j 4 --output-sync=target $(CI_FLOW_CHECKS)
