@@ -20,6 +20,7 @@ include flow/fill.mk
 include flow/fill_stage.mk
 include flow/fill_timing.mk
 include flow/fill_checks.mk
+include tests/unit/unit.mk
 
 .PHONY: ci ci-function ci-flow test-model cases function function-revb functions power-sources power-sources-check signoff final-checks
 
@@ -125,7 +126,7 @@ CI_FLOW_CHECKS = scan-sim scan-sim-selftest xcheck-sim xcheck-sim-selftest spare
 ci:
 	$(MAKE) -j 2 ci-function ci-flow
 
-ci-function: test-model functions
+ci-function: test-model unit unit-selftest functions
 
 ci-flow:
 	$(MAKE) -j 1 place-check power-sources-check check-floorplan-selftest

@@ -203,22 +203,63 @@ and two of the reset synchronizer. Either wait therefore captures the same,
 settled word, and only the cycle of the first round after a reset moves.
 The interface specification bounds that round (section 4.1) but does not fix
 its cycle, so no check at the ports can tell the two apart. The wait stays
-in the RTL as margin, and the survivor stays listed.
+in the RTL as margin, and the survivor stays listed for the block's bench,
+which sign-off's ``mutants`` check runs.
+
+A unit bench catches it instead (section 3.1).
+
+3.1 Unit benches
+----------------
+
+Two unit benches in ``tests/unit`` check behaviour that the ports cannot
+show; ``make unit`` runs them in Icarus Verilog on the units' RTL, and CI
+runs them. Each passes only with its PASS line, no FAIL line and a zero exit
+status. ``make unit-selftest`` makes each one's mutant from the RTL with
+sed (the edit must change the stated number of lines) and requires the bench
+to fail on it with the stated first failure.
+
+================================  ===========================================  ====================================
+Bench                             Checks                                       Mutant and its first failure
+================================  ===========================================  ====================================
+``cdc_dsp_settle_tb``             ``rim_cdc_dsp`` with the request high        ``settle_count[1]`` stuck at 1:
+                                  through three resets: no acknowledge and     acknowledge and captured word at
+                                  the reset configuration up to the third      the third edge after reset
+                                  clk edge after ``rst_n`` rises, the
+                                  acknowledge and the word present at the
+                                  fourth edge from then on, also with the
+                                  word changed after the second or third
+                                  edge
+``ahb_status_tb``                 ``rim_ahb_regs``: each STATUS bit set by     the clear wins over the event:
+                                  its event, kept by a write of 1 in its       bit 0 reads 0 after a write of 1
+                                  event's cycle and by a write of 0, cleared   in its event's cycle
+                                  by a write of 1 alone; a clear of all six
+                                  with three events in the write's cycle;
+                                  a clear of one bit with another's event;
+                                  read back over AHB, ``irq`` with every
+                                  enable set
+================================  ===========================================  ====================================
+
+The settle wait is the RTL's margin rather than a requirement at the ports,
+so the first bench holds the unit to the wait it was written with (the
+comment in ``rim_cdc_dsp`` and the reasoning above), not to a figure of the
+specification.
 
 4 Not covered
 =============
 
-The following are not tested by the bench: the scan chains in shift mode,
-a STATUS set and clear in the same cycle at the top level (tested in a unit
-bench only), and BIST failure reporting for macros other than cb0 and cb1.
-The scan chains are flushed instead by the project's scan shift
-simulation on the final netlist (``make final-checks``), and sign-off's
-``gatesim`` runs the bench on the final netlist (run 010: 24 of 24 items
-pass). Revision B's sign-off ran the same 24 runs on its final netlist with
-``+revision=B`` (run 012: 24 of 24 pass). The additions to the ``ecc``,
-``overload`` and ``bist`` runs came later and have not yet been run on the
-netlists. They observe only the ports and the chirp-buffer models, which the
-netlist simulations keep.
+The following are not tested by the bench: the scan chains in shift mode, a
+STATUS set and clear in the same cycle at the top level (checked by the unit
+bench ``ahb_status_tb`` on the register file, section 3.1), and BIST failure
+reporting for macros other than cb0 and cb1. The scan chains are flushed
+instead by the project's scan shift simulation on the final netlist (``make
+final-checks``), and sign-off's ``gatesim`` runs the bench on the final
+netlist (run 010: 24 of 24 items pass). Revision B's sign-off ran the same
+24 runs on its final netlist with ``+revision=B`` (run 012: 24 of 24 pass).
+The additions to the ``ecc``, ``overload`` and ``bist`` runs came later; run
+023's sign-off ran ``gatesim`` with the current bench, these additions
+included, on the synthesized and final netlists of each revision: all twelve
+runs on each netlist, 24 of 24 items passed in each revision
+(runs/023-signoff-rim.txt and runs/023-signoff-rim_revb.txt).
 
 In test mode the bench observes the chirp-buffer writes and the spectrum
 reads. The enables of the FFT working memories change only TUSER there,

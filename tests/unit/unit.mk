@@ -1,0 +1,42 @@
+# ============================================================================
+# unit.mk : unit benches of behaviour that the block's ports cannot show
+# ============================================================================
+
+# Each bench runs in Icarus Verilog on the unit's RTL. It passes only when it
+# prints its PASS line and no FAIL line and the simulator exits with 0.
+UNIT_BUILD = build/unit
+
+# RTL files of each bench
+UNIT_RTL_cdc_dsp_settle = rtl/rim_cdc_dsp.sv rtl/rim_sync2.sv
+UNIT_RTL_ahb_status     = rtl/rim_ahb_regs.sv
+
+.PHONY: unit unit-selftest
+
+UNIT_RUN = tests/unit/run_unit.sh
+
+unit:
+	$(UNIT_RUN) cdc_dsp_settle $(UNIT_BUILD) $(UNIT_RTL_cdc_dsp_settle)
+	$(UNIT_RUN) ahb_status $(UNIT_BUILD) $(UNIT_RTL_ahb_status)
+
+# Each bench must fail on the mutant it was written for. Each mutant is made
+# by sed from the RTL, and the edit must change the expected number of lines,
+# so that an edit that no longer matches cannot pass as a killed mutant.
+#   settle_count[1] stuck at 1 (the mutant that survives the block's bench)
+#   a STATUS clear that wins over its event in the same cycle
+UNIT_MUTANTS = $(UNIT_BUILD)/mutants
+
+unit-selftest:
+	mkdir -p $(UNIT_MUTANTS)
+	sed -e "s/settle_count != 2'd3/(settle_count | 2'd2) != 2'd3/" \
+	    -e "s/settle_count + 2'd1/(settle_count | 2'd2) + 2'd1/" \
+	    -e "s/(settle_count == 2'd3)/((settle_count | 2'd2) == 2'd3)/" \
+	    rtl/rim_cdc_dsp.sv > $(UNIT_MUTANTS)/rim_cdc_dsp.sv
+	test "$$(diff rtl/rim_cdc_dsp.sv $(UNIT_MUTANTS)/rim_cdc_dsp.sv | grep -c '^>')" = 3
+	! $(UNIT_RUN) cdc_dsp_settle $(UNIT_MUTANTS) $(UNIT_MUTANTS)/rim_cdc_dsp.sv rtl/rim_sync2.sv
+	grep -q '^FAIL edge 3 after reset' $(UNIT_MUTANTS)/cdc_dsp_settle.log
+	sed -e 's/status_next        = (status & ~hwdata\[5:0\]) | status_events;/status_next        = (status | status_events) \& ~hwdata[5:0];/' \
+	    rtl/rim_ahb_regs.sv > $(UNIT_MUTANTS)/rim_ahb_regs.sv
+	test "$$(diff rtl/rim_ahb_regs.sv $(UNIT_MUTANTS)/rim_ahb_regs.sv | grep -c '^>')" = 1
+	! $(UNIT_RUN) ahb_status $(UNIT_MUTANTS) $(UNIT_MUTANTS)/rim_ahb_regs.sv
+	grep -q "^FAIL bit 0 written 1 in its event's cycle" $(UNIT_MUTANTS)/ahb_status.log
+	@echo "unit-selftest: each unit bench failed on its mutant, as it must"

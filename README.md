@@ -178,10 +178,12 @@ Open:
 
 - Hold at fast stays at the repair's 0.05 ns margin (+0.049 ns in revision A, +0.048 ns in
   revision B), mostly on scan hops between gated branches.
-- The mutant `u_cdc_dsp.settle_count[1]` stuck at 1 survives; no port can
-  show the shorter wait (doc/verification.rst, section 3). Whether a unit's
-  own clock gate closes while it is idle is not observable at the ports and
-  is not checked.
+- The mutant `u_cdc_dsp.settle_count[1]` stuck at 1 survives the block's
+  bench, which sign-off's `mutants` check runs (29 of 30 caught), since no
+  port can show the shorter wait. The unit bench `cdc_dsp_settle_tb`
+  (`make unit`, run by CI) catches it at the third clk edge after reset
+  (verification plan, section 3.1). Whether a unit's own clock gate closes
+  while it is idle is not observable at the ports and is not checked.
 - Release 1.2 is recorded (run 023) but not released: the release run
   from a clean checkout is still to come. The recording make ended with
   exit status 2 on the undefined `fill-checks` target, after both
