@@ -213,13 +213,11 @@ Open:
   them on the trial (run 020).
 - The cell count is well above the requirements' estimate
   (doc/spec.rst, section 6.1), and P is fixed at 2.
-- CI took 27.3 minutes in a clean clone with an empty HOME at commit
-  e1f4411 and 27.6 at 4405ba5, with flow runs sharing the machine, and 24
-  minutes at 8222408
-  (25.5 minutes on the landing of d58c047, 30 at e5d7f82 with a flow build
-  sharing the machine), above the
-  20 minutes aimed at; the mutants check grew by about a minute with the
-  longer runs.
+- CI ran its two halves one after the other before commit c3dd35d and took
+  24 to 30 minutes, above the 20 minutes aimed at. Side by side it took
+  14.8 minutes in a rehearsal in a clean clone (commit c3dd35d, six jobs for
+  each function run instead of CI's eight, a release build sharing the
+  machine); the first CI run of the landing gives the figure that counts.
 
 ## Tools
 
@@ -238,16 +236,19 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's checks, `signoff run --only lock,design,bench,coverage,mutants`
+It runs the model's checks, the unit benches (`make unit`) and their
+mutant self-test, `signoff run --only lock,design,bench,coverage,mutants`
 on revision A and `--only lock,design,bench` on revision B's patched copy
-(side by side), the flow through placement with its checks (the spare
-stage included), the floorplan check and its self-test, `signoff run
---early` on the placed database, and the project's own netlist checks with
-their self-tests: a scan shift simulation through all 8 chains of the
-placed netlist, a four-state simulation in which no control output is
-unknown after reset, and the spare cell check. It took 30 minutes in a
-clean clone with an empty HOME at commit e5d7f82, with a flow build sharing
-the machine.
+(side by side), and beside them the flow through placement with its checks
+(the spare stage included), the floorplan check and its self-test, `signoff
+run --early` on the placed database, and the project's own netlist checks
+with their self-tests, four at a time: a scan shift simulation through all
+8 chains of the placed netlist, a four-state simulation in which no control
+output is unknown after reset, and the spare cell check. With the two halves
+side by side, `.ci/run` took 14.8 minutes in a clean clone with an empty
+HOME at commit c3dd35d (`FUNCTION_JOBS=6`, exit 0), with a release build
+sharing the machine; run one after the other they took 27 to 30 minutes
+before.
 
 Other targets:
 
