@@ -258,8 +258,7 @@ netlist (run 010: 24 of 24 items pass). Revision B's sign-off ran the same
 The additions to the ``ecc``, ``overload`` and ``bist`` runs came later; run
 023's sign-off ran ``gatesim`` with the current bench, these additions
 included, on the synthesized and final netlists of each revision: all twelve
-runs on each netlist, 24 of 24 items passed in each revision
-(runs/023-signoff-rim.txt and runs/023-signoff-rim_revb.txt).
+runs on each netlist, 24 of 24 items passed in each revision.
 
 In test mode the bench observes the chirp-buffer writes and the spectrum
 reads. The enables of the FFT working memories change only TUSER there,

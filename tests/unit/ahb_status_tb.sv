@@ -1,15 +1,9 @@
 // ============================================================================
 // ahb_status_tb.sv : unit bench of STATUS set and clear in one cycle
 // ============================================================================
-//
-// A STATUS bit is set when its event is seen and cleared by writing 1 to it;
-// a set and a clear in the same cycle leave the bit set (interface
-// specification, section 4 and its table of requests that meet). The block's
-// bench cannot place an event in the write's cycle from the ports, since the
-// events arrive through the crossing, so this bench checks it on the register
-// file: a write of 1 alone clears the bit, a write of 1 in the cycle of the
-// bit's event leaves it set, a write of 0 leaves it set, and the other bits
-// keep their state. STATUS is read back over AHB and irq is watched.
+
+// The block's bench cannot place a STATUS event in the cycle of a write,
+// since events arrive through the crossing, so the rule is checked here.
 
 `timescale 1ns / 1ps
 

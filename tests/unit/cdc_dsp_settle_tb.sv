@@ -1,17 +1,9 @@
 // ============================================================================
 // cdc_dsp_settle_tb.sv : unit bench of the clk_dsp half's settle wait
 // ============================================================================
-//
-// After a reset the clk_dsp half of the register crossing ignores the
-// request for its settle wait, so that a word which the hclk side changes in
-// answer to an acknowledge cut short by the reset is not captured (register
-// crossing, interface specification section 4.1). The wait cannot be seen at
-// the block's ports at the specified clocks (verification plan, section 3),
-// so this bench checks it on the unit: with the request high and the word
-// stable through the reset, the acknowledge and the captured word appear at
-// the fourth clk edge after rst_n rises (two for the request synchronizer,
-// and the counter's three edges ending one edge later), never earlier. A
-// word changed before that edge is the one captured.
+
+// The settle wait is not visible at the block's ports at the specified
+// clocks, so it is held to its edge count here, on the unit alone.
 
 `timescale 1ns / 1ps
 

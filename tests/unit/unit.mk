@@ -1,5 +1,5 @@
 # ============================================================================
-# unit.mk : unit benches of behaviour that the block's ports cannot show
+# unit.mk : unit benches for behaviour hidden from the ports
 # ============================================================================
 
 # Each bench runs in Icarus Verilog on the unit's RTL. It passes only when it
