@@ -255,12 +255,12 @@ on copies of release 1.1's final layouts ran before the rebuild.
      - serious
      - Closure repairs revision A only, and revision B is made afterwards by its metal-only ECO and filled. Revision B may change no instance, its ECO reroutes 155 nets beside the worst paths, and its metal fill follows its own wiring. With 0.129 ns of setup and fill costing about 0.11 ns, revision B could miss setup with no remedy
      - Each closure round makes revision B by its ECO on that round's revision A, and fills and times both. Every repair lives in the base, revision A keeps a stated setup reserve for revision B, and revision B's only remedies are routing, its keep-out grading and the spare set's delay cells
-     - The closure stage repairs revision A against the bounded analysis with a setup margin of 0.15 ns, of which 0.05 ns is the reserve for revision B (specification, section 6.9). Run 020, on release 1.1's layouts with the trial fill: revision A -0.039 ns and revision B -0.035 ns at slow, which release 1.1 could not repair in revision B alone. Run 021 (revision A rebuilt with the closure against the bounds): +0.018 ns at slow with fill, short of the 0.05 ns reserve, on a path that ended in an ``xor2_1`` driving 260 um of wire. Run 022 (the second and last closure round: such drivers without a stronger variant get a buffer) with revision B made by its ECO on it: +0.266 ns (A) and +0.267 ns (B) at slow with fill, hold +0.052 ns in both, in working builds. Run 023 (the recording run, rebuilt from the RTL in a clean clone) gave byte-identical layouts and the same figures, with SIGNOFF PASS for both revisions. The release run is still to be made (open)
+     - The closure stage repairs revision A against the bounded analysis with a setup margin of 0.15 ns, of which 0.05 ns is the reserve for revision B (specification, section 6.9). Run 020, on release 1.1's layouts with the trial fill: revision A -0.039 ns and revision B -0.035 ns at slow, which release 1.1 could not repair in revision B alone. Run 021 (revision A rebuilt with the closure against the bounds): +0.018 ns at slow with fill, short of the 0.05 ns reserve, on a path that ended in an ``xor2_1`` driving 260 um of wire. Run 022 (the second and last closure round: such drivers without a stronger variant get a buffer) with revision B made by its ECO on it: +0.266 ns (A) and +0.267 ns (B) at slow with fill, hold +0.052 ns in both, in working builds. Run 023 (the recording run, rebuilt from the RTL in a clean clone) gave byte-identical layouts and the same figures, with SIGNOFF PASS for both revisions. The release run 024 from a clean checkout at commit d230ef2 gave byte-identical layouts again, the same filled figures and SIGNOFF PASS for both revisions with the release bars (closed)
    * - DR-30
      - serious
      - Release 1.1's ``make signoff`` took 5 h 10 min on 6 threads. Closure rounds with ECO reroutes, fill, extractions, timing sessions and DRC on a filled GDS would take it to 6 to 6.5 hours
      - Each new stage is timed in the trial and given a budget, the extractions and timing sessions run side by side, and ``make signoff`` from a clean checkout must end within about five and a half hours
-     - Run 020 times each new stage (fill classes, generator, merge, density runs, filled extraction and timing sessions) and gives a budget for ``make signoff``. Run 023 (the recording run from a clean clone on a shared machine) reached revision A's filled GDS in 2 h 59 min and ended in 4 h 57 min, without the density runs and the XOR, which its make did not reach (an undefined target) and which took 19 minutes side by side afterwards (runs/023-record.rst). The release run's timeline is still to be made (open)
+     - Run 020 times each new stage (fill classes, generator, merge, density runs, filled extraction and timing sessions) and gives a budget for ``make signoff``. Run 023 (the recording run from a clean clone on a shared machine) reached revision A's filled GDS in 2 h 59 min and ended in 4 h 57 min, without the density runs and the XOR, which its make did not reach (an undefined target) and which took 19 minutes side by side afterwards (runs/023-record.rst). The release run 024 reached revision A's filled GDS in 2 h 49 min and ended with exit status 0 in 4 h 50 min, the density runs and the XOR included (runs/024-release.rst, closed)
    * - DR-31
      - serious
      - Slack depends on launch against capture, so neither the grounded-fill nor the unfilled extraction bounds hold. A capture leaf that gets its full fill load while its data gets little is worse than either shows, and a fast Liberty view made from the grounded extraction has too long a clock-to-output and hides hold misses at the chip

@@ -229,7 +229,8 @@ beside the block, other than the wires to its pins, must therefore keep
 TopMetal1 (TM1Fil.c), and chip Activ 0.21 um (AFil.c1).
 
 The kit's density deck, run over the outline of each filled GDS of the
-recording run of release 1.2 (run 023), found no marker on any local or
+recording run of release 1.2 (run 023) and again in its release run (run
+024, the same files), found no marker on any local or
 global rule of Activ, GatPoly, Metal1 to Metal5 or TopMetal1. Its only
 marker is TopMetal2's global minimum (TM2.c), which the chip's TopMetal2
 straps and fill must meet over the whole die. The table gives the global
@@ -264,7 +265,8 @@ Liberty models are made from the filled extraction and the fast model from
 the unfilled one, and each model states its bound in its first lines.
 Setup must be judged on the slow model and hold on the fast one.
 
-The bounded timing of release 1.2's layouts (run 023) gave the figures
+The bounded timing of release 1.2's layouts (runs 023 and 024, the same
+figures) gave the figures
 below, against the same sessions without fill. Over all nets the fill adds
 9.35% of capacitance.
 

@@ -37,3 +37,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,std_cell_
 022b,2026-12-27,f39aaf5,revb-eco,0.267,0.000,0.052,0,,4324446,,,revision B metal-only ECO on 022a (0 cells added, 77 nets rerouted); bounded timing with its fill; density pass; front-end XOR with 022a empty; signoff not run
 023a,2026-12-27,f39aaf5,record,0.502,0.000,0.068,0,0,4324446,1031130,,recording run of release 1.2 (make signoff --record in a clean clone at 6 threads); final.odb identical to 022a; SIGNOFF PASS 29 checks with lock; filled setup +0.266 hold +0.052; make exit 2 on the undefined fill-checks target; density and XOR passed after the fix
 023b,2026-12-27,f39aaf5,record,0.502,0.000,0.068,0,0,4324446,1031130,,recording run revision B metal-only ECO on 023a; final.odb identical to 022b; 0 cells changed; 154 nets rerouted; SIGNOFF PASS 30 checks with lock and frozen base_layers; filled setup +0.267 hold +0.052
+024a,2026-12-27,d230ef2,release,0.502,0.000,0.068,0,0,4324446,1031130,,release run of release 1.2 (make signoff --release in a clean clone at 6 threads; make exit 0 in 4 h 50 min); final.odb and filled GDS identical to 023a; SIGNOFF PASS 30 checks with lock and record; filled setup +0.266 hold +0.052; density and XOR pass
+024b,2026-12-27,d230ef2,release,0.502,0.000,0.068,0,0,4324446,1031130,,release run revision B metal-only ECO on 024a; final.odb and filled GDS identical to 023b; 0 cells changed; 154 nets rerouted; SIGNOFF PASS 31 checks with lock, record and frozen base_layers; filled setup +0.267 hold +0.052

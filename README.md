@@ -8,7 +8,7 @@ programmed threshold, and runs a 256-point Doppler FFT on each channel. It is
 one flat block in IHP SG13G2 with eight SRAM macros, a 120 MHz datapath clock
 and an AHB-Lite register file on a 100 MHz clock.
 
-![Revision A of runs 022 and 023 (byte-identical databases) with its own fill: Metal3 fill in beige under the cells, registers in red, other cells in blue, macros in green, TopMetal1 straps in orange](runs/022-final.png)
+![Revision A of release 1.2 (runs 022 to 024, byte-identical databases) with its own fill: Metal3 fill in beige under the cells, registers in red, other cells in blue, macros in green, TopMetal1 straps in orange](runs/022-final.png)
 
 Two revisions ship. Revision A passes both samples of a chirp-buffer word
 with an uncorrectable error to the projection; revision B zeroes them. Both
@@ -18,21 +18,23 @@ only its metal changed: spare gates, buffers and the flag register that the
 base already holds are rewired by a scripted ECO, so the two revisions share
 every base-layer mask.
 
-## Release 1.2, recorded, not yet released
+## Release 1.2
 
 Release 1.2 makes the block own its metal and Activ fill and signs its
-timing with that fill. Its figures are recorded (run 023,
-runs/023-record.rst): `make signoff SIGNOFF_FLAGS=--record` in a fresh
-clone of commit f39aaf5, made where `signoff lock` finds the locked
-limits, with an empty `build/`, on 6 threads, gave `SIGNOFF PASS rim: 29
-passed` and `SIGNOFF PASS rim_revb: 30 passed` on the filled GDS files,
-with the lock compared (runs/023-signoff-rim.txt,
-runs/023-signoff-rim_revb.txt). Every project check that make reached
-passed. make itself ended with exit status 2, because its recipe called a
-`fill-checks` target that was not defined; commit 464f9ce defines it, and
-the density runs and the XOR then passed on the same files. The release run
-(`SIGNOFF_FLAGS=--release` from a clean checkout) is not made, so release
-1.1 stays the released one. Every figure below is from run 023.
+timing with that fill. It is run 024 (runs/024-release.rst): `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone at commit d230ef2, made where
+`signoff lock` finds the locked limits, with an empty `build/`, on 6
+threads. make ended with exit status 0 after 4 h 50 min. Both sign-off runs
+ended SIGNOFF PASS on the filled GDS files with the lock compared and the
+recorded figures of run 023 matched: `SIGNOFF PASS rim: 30 passed` and
+`SIGNOFF PASS rim_revb: 31 passed` (runs/024-signoff-rim.txt,
+runs/024-signoff-rim_revb.txt). Every project check passed on both
+layouts, the density runs and the front-end XOR among them, and the ECO's
+cell count read 0 of 150. Both revisions' final databases and filled GDS
+files are byte-identical to the recording run's (md5 in the release
+record). Release 1.2 is rebuilt by checking out d230ef2 in such a clone and
+running the same command. Every figure below is from run 024, except the
+DRC with the kit's extra rules, which only the recording run 023 ran.
 
 What release 1.2 adds:
 
@@ -70,7 +72,7 @@ What release 1.2 adds:
 | Metal1 to Metal5 density | 35% to 60% globally, 25% to 75% per window | 38.07% to 43.70%, windows 25.96% to 51.78% | 38.07% to 43.70%, windows 25.95% to 51.78% | `make density-check`, `density-check-revb` |
 | TopMetal1 density | 25% to 70% globally | 29.34% | 29.34% | `make density-check` |
 | Front-end layers of A and B, fill included | identical | | XOR empty on 12 layers | `make gds-xor` |
-| DRC and LVS on the filled GDS | clean, no waiver | 0 violations with the kit's 862 rules; LVS clean | 0 violations (862 rules); LVS clean | sign-off `drc`, `lvs` |
+| DRC and LVS on the filled GDS | clean, no waiver | 0 violations with the kit's 590 main rules (862 with its extra rules in run 023); LVS clean | 0 violations (590 main rules; 862 in run 023); LVS clean | sign-off `drc`, `lvs` |
 | Frozen layout (revision B) | base layers, placement, clock tree, ports, pins, pin order, outline | | pass, no exception | sign-off `frozen` |
 | ECO cells added, moved, resized or removed | at most 150 | | 0 by the project's count (267 pins rewired); sign-off: 0, 154 nets rerouted | `scripts/eco_cell_count.py`, sign-off `frozen`, `goals` |
 | Mask layers changed by revision B | metal only | | Metal1 to Metal5, Via1 to Via4 | `scripts/eco_layers.py` |
@@ -138,6 +140,34 @@ RTL freeze is declared at commit d8d2fb0 (doc/spec.rst, section 6.6), and
 the outline is in the locked limits (die at most 4,421,300 um2). Revision
 B's RTL is revision A's with eco/rim_projection.patch.
 
+Closed in release 1.2 (run 024, commit d230ef2):
+
+- The block owns its fill on Activ, Metal1 to Metal5 and TopMetal1, with
+  the kit's nofill markers over the outline, and every local and global
+  density rule of those layers passes in both revisions (Activ at 37.74%
+  globally). Release 1.1's GDS carried no fill and was below the kit's
+  density minimums on every metal layer.
+- Timing is signed with that fill in both revisions: setup +0.266 ns and
+  +0.267 ns at slow, hold +0.052 ns at fast, 0 pins over limits, the SRAM
+  clock lead and macro hold met. Release 1.1's layouts missed setup with
+  their own fill (-0.039 ns and -0.035 ns, run 020, on the ingress
+  `encode_phase` paths and the covariance `excess` paths). The cycle-exact
+  change of the covariance exponent logic and the closure against the
+  bounded analysis (runs 021 and 022) cleared them.
+- Revision B is still made by a metal-only ECO on the release's base: 0
+  cells changed, `frozen` with no exception, the front-end layers of both
+  filled GDS files identical.
+- make no longer makes revision B's fill again on every call (commit
+  d230ef2). GNU make 4.4 took its content stamp, reached only through
+  pattern rules, as an intermediate file and counted it as changed
+  whenever its recipe ran. In run 024 the fill was made once.
+- `make signoff` from a clean checkout ended in 4 h 50 min with exit status
+  0, within the 5.5 hours budgeted (runs/024-release.rst).
+
+After the release (commits c3dd35d to 5bfed79, no change to the design or
+to the flow's stages), CI runs its two halves side by side, and two unit
+benches join it (verification plan, section 3.1).
+
 Closed in release 1.1 (run 019, commit e48fa17):
 
 - Spare cells in revision A's base (doc/spec.rst, section 6.7): a stage
@@ -176,41 +206,23 @@ Closed in release 1.1 (run 019, commit e48fa17):
 
 Open:
 
-- Hold at fast stays at the repair's 0.05 ns margin (+0.049 ns in revision A, +0.048 ns in
-  revision B), mostly on scan hops between gated branches.
+- Hold at fast keeps little more than the repair's 0.05 ns margin: +0.068
+  ns without fill and +0.052 ns with it in both revisions of release 1.2
+  (+0.049 ns and +0.048 ns in release 1.1), mostly on scan hops between
+  gated branches.
 - The mutant `u_cdc_dsp.settle_count[1]` stuck at 1 survives the block's
   bench, which sign-off's `mutants` check runs (29 of 30 caught), since no
   port can show the shorter wait. The unit bench `cdc_dsp_settle_tb`
   (`make unit`, run by CI) catches it at the third clk edge after reset
   (verification plan, section 3.1). Whether a unit's own clock gate closes
   while it is idle is not observable at the ports and is not checked.
-- Release 1.2 is recorded (run 023) but not released: the release run
-  from a clean checkout is still to come. The recording make ended with
-  exit status 2 on the undefined `fill-checks` target, after both
-  sign-offs had passed; the density runs and the XOR were run after the
-  fix on the same files.
-- In the recording run, make judged revision B's fill classes stale in
-  `make revb-final-checks` and made revision B's fill and filled GDS again
-  while its sign-off read that file; the new file had the same md5. The
-  cause: revision B's content stamp `fill_inputs.sha` was reached only
-  through pattern rules, so GNU make 4.4 took it as an intermediate file
-  and counted it as changed whenever its recipe ran, even with content and
-  date kept. flow/fill_stage.mk now names both stamps in
-  `.NOTINTERMEDIATE`; on run 023's build, `make revb-final` and `make
-  final` then remade nothing (runs/023-record.rst).
-- Release 1.1's layouts miss setup with their own fill (-0.039 ns and
-  -0.035 ns, run 020), on the ingress `encode_phase` paths into the
-  covariance products and on the covariance `excess` paths.
 - Fill is timed as grounded wires, an upper bound for floating fill, and
   Activ fill is not extracted.
-- The filled GDS carries the kit's nofill markers over the outline from
-  commit f39aaf5 (integration notes, section 8); drc (862 rules) and LVS
-  passed with them on run 022's revision A.
+- The filled GDS carries the kit's nofill markers over the outline
+  (integration notes, section 8). How a chip's fill flow reads them is not
+  tried here, since the project has no chip-level fill run.
 - The macro clock lead is set on placement estimates and is not tuned again
   on the routed layout; it passes the project's check in both revisions.
-- Release 1.1's GDS carries no fill, and every metal layer is below the
-  kit's density minimums over the block. Release 1.2's fill stage meets
-  them on the trial (run 020).
 - The cell count is well above the requirements' estimate
   (doc/spec.rst, section 6.1), and P is fixed at 2.
 - CI ran its two halves one after the other before commit c3dd35d and took
@@ -264,7 +276,7 @@ Other targets:
 | `make filled-timing` | the bounded timing with fill of a final layout (`FILL_TIMING_LAYOUT=build/revb` for revision B), and `make filled-timing-selftest` |
 | `make fill-checks` | the density runs of both filled GDS files, the front-end XOR of the two, and their self-tests |
 | `make views` | hand-off views of both revisions in build/views (integration notes, section 7) |
-| `make signoff` | revision A to its filled GDS, its whole sign-off run beside its filled timing, revision B's ECO, fill and whole sign-off run, both layouts' checks and filled timing, the density runs, the XOR, the cell count and the views. From a clean checkout (run 023, 6 threads, on a shared machine) it took 2 h 59 min to revision A's filled GDS and 1 h 58 min more: revision B's synthesis, ECO and filled GDS in 26 minutes beside revision A's sign-off (93 minutes), revision B's sign-off in 81 minutes beside both layouts' checks and filled timing, and the views in 9; the density runs and the XOR, which run 023's make did not reach, took 19 minutes side by side afterwards |
+| `make signoff` | revision A to its filled GDS, its whole sign-off run beside its filled timing, revision B's ECO, fill and whole sign-off run, both layouts' checks and filled timing, the density runs, the XOR, the cell count and the views. From a clean checkout (run 024, the release, 6 threads) it took 2 h 49 min to revision A's filled GDS and 4 h 50 min in all: revision B's synthesis, ECO and filled GDS in 24 minutes and both layouts' checks and filled timing in 40 beside the two sign-off runs (66 minutes each), the density runs and the XOR in 42, partly beside revision B's sign-off, and the views in 15 (runs/024-release.rst) |
 
 A release is `make signoff SIGNOFF_FLAGS=--release` in a fresh clone made
 where `signoff lock` finds the locked limits, so that the release compares
