@@ -164,7 +164,7 @@ Closed in release 1.2 (run 024, commit d230ef2):
 - `make signoff` from a clean checkout ended in 4 h 50 min with exit status
   0, within the 5.5 hours budgeted (runs/024-release.rst).
 
-After the release (commits c3dd35d to 5bfed79, no change to the design or
+After the release (commits c3dd35d to dd29747, no change to the design or
 to the flow's stages), CI runs its two halves side by side, and two unit
 benches join it (verification plan, section 3.1).
 
@@ -226,10 +226,11 @@ Open:
 - The cell count is well above the requirements' estimate
   (doc/spec.rst, section 6.1), and P is fixed at 2.
 - CI ran its two halves one after the other before commit c3dd35d and took
-  24 to 30 minutes, above the 20 minutes aimed at. Side by side it took
-  14.8 minutes in a rehearsal in a clean clone (commit c3dd35d, six jobs for
-  each function run instead of CI's eight, a release build sharing the
-  machine); the first CI run of the landing gives the figure that counts.
+  24 to 30 minutes, above the 20 minutes aimed at. Side by side, `.ci/run`
+  took 18.2 minutes in a clean clone with an empty HOME at commit dd29747
+  with CI's settings on an otherwise idle machine, where the flow half
+  (synthesis to placement, `--early` and the netlist checks) sets the
+  time. The landing's own CI runs give the figure that counts.
 
 ## Tools
 
@@ -257,10 +258,9 @@ run --early` on the placed database, and the project's own netlist checks
 with their self-tests, four at a time: a scan shift simulation through all
 8 chains of the placed netlist, a four-state simulation in which no control
 output is unknown after reset, and the spare cell check. With the two halves
-side by side, `.ci/run` took 14.8 minutes in a clean clone with an empty
-HOME at commit c3dd35d (`FUNCTION_JOBS=6`, exit 0), with a release build
-sharing the machine; run one after the other they took 27 to 30 minutes
-before.
+side by side, `.ci/run` took 18.2 minutes (exit 0) in a clean clone with
+an empty HOME at commit dd29747 on an otherwise idle machine, against 24 to
+30 minutes with the halves one after the other.
 
 Other targets:
 
