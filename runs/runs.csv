@@ -39,3 +39,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,std_cell_
 023b,2026-12-27,f39aaf5,record,0.502,0.000,0.068,0,0,4324446,1031130,,recording run revision B metal-only ECO on 023a; final.odb identical to 022b; 0 cells changed; 154 nets rerouted; SIGNOFF PASS 30 checks with lock and frozen base_layers; filled setup +0.267 hold +0.052
 024a,2026-12-27,d230ef2,release,0.502,0.000,0.068,0,0,4324446,1031130,,release run of release 1.2 (make signoff --release in a clean clone at 6 threads; make exit 0 in 4 h 50 min); final.odb and filled GDS identical to 023a; SIGNOFF PASS 30 checks with lock and record; filled setup +0.266 hold +0.052; density and XOR pass
 024b,2026-12-27,d230ef2,release,0.502,0.000,0.068,0,0,4324446,1031130,,release run revision B metal-only ECO on 024a; final.odb and filled GDS identical to 023b; 0 cells changed; 154 nets rerouted; SIGNOFF PASS 31 checks with lock, record and frozen base_layers; filled setup +0.267 hold +0.052
+025,2026-12-27,72c6f19,trial,,,,,,,,,transition trial on release 1.2's final layouts (run 024): limits 1.0 ns data and 0.25 ns clock path in a copy of the SDC; at slow with fill 968 data pins over 1.0 (slowest 2.463 ns) and 17 clock pins over 0.25 (slowest 0.309 ns); OpenSTA does not apply -clock_path to clock pins; revision B's ECO nets all under 0.9 ns
