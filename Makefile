@@ -19,6 +19,7 @@ include flow/views.mk
 include flow/fill.mk
 include flow/fill_stage.mk
 include flow/fill_timing.mk
+include flow/clock_slew.mk
 include flow/fill_checks.mk
 include tests/unit/unit.mk
 
@@ -113,6 +114,7 @@ final-checks: final
 	$(MAKE) spare-check SPARE_DB=$(RIM_BUILD)/final.odb
 	$(MAKE) fill-stage-selftest
 	$(MAKE) -j 2 filled-timing filled-timing-selftest
+	$(MAKE) -j 3 clock-slew clock-slew-selftest
 
 # ============================================================================
 # Continuous integration

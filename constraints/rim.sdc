@@ -32,6 +32,24 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # ============================================================================
+# Transition limits
+# ============================================================================
+
+# Slow edges on long wires are the nets most exposed to coupling noise,
+# which this flow does not analyse, and delays lose accuracy towards the
+# last point of the Liberty tables (2.507 ns at slow). Every data pin is
+# held to 1.0 ns, about 12% of the clk_dsp period, at every corner. The
+# limit covers the scan-enable and test-mode networks too, which case
+# analysis holds constant but the slew check still reads.
+set_max_transition 1.0 [current_design]
+
+# Clock edges on both networks, from the ports through the trees to the
+# register, latch and macro clock pins, are held to 0.25 ns at every corner.
+# The trees are built to 0.20 ns at slow, which leaves room for routing,
+# fill and sign-off's 150 ps clock-pin check at the typical corner.
+set_max_transition -clock_path 0.25 [all_clocks]
+
+# ============================================================================
 # Mode
 # ============================================================================
 

@@ -90,3 +90,4 @@ revb-final-checks: revb-final
 	$(MAKE) eco-count-selftest
 	$(MAKE) eco-layers eco-layers-selftest
 	$(MAKE) -j 2 filled-timing FILL_TIMING_LAYOUT=$(REVB_BUILD)
+	$(MAKE) -j 3 clock-slew FILL_TIMING_LAYOUT=$(REVB_BUILD)

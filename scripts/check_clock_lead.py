@@ -230,7 +230,7 @@ def main():
 
     print()
     if re.search(r"set_max_transition\b[^\n]*-clock_path", sdc_text):
-        failures.append("the SDC limits clock-path slew, which this check does not measure")
+        print("note: clock-path slew is judged against the SDC's limit by scripts/check_clock_slew.py, not here")
     else:
         print("note: the SDC sets no clock-path slew limit, so clock slew is not checked here")
     for failure in failures:
