@@ -166,10 +166,23 @@ set root [$block findInst macro_clock_root]
 puts "Macro tree: [llength $macro_sinks] macros, root at [lmap value [$root getLocation] {expr {$value / $dbu}}] um"
 
 # ============================================================================
+# Clock slew
+# ============================================================================
+
+# The trees are built to 0.20 ns at slow on the placement estimate, under
+# the SDC's 0.25 ns, because routing, fill and sign-off's 150 ps check at the
+# typical corner all come on top of it.
+file mkdir $build/reports
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_slew $build/reports/cts_clock_slew_built.txt "Clock tree as built"
+mend_clock_slew 0.20 4 {estimate_parasitics -placement}
+report_clock_slew $build/reports/cts_clock_slew_mended.txt "Clock tree mended"
+
+# ============================================================================
 # Macro clock lead
 # ============================================================================
 
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Delay cells ahead of the macro tree root bring the mean lead of the SRAM
@@ -229,6 +242,9 @@ puts [format "Before repair: setup WNS %.3f TNS %.3f ns at slow, hold WNS %.3f n
 # Timing repair
 # ============================================================================
 
+# The slew margin keeps data edges near 0.8 ns on the estimate, so that
+# routing and the fill's capacitance leave them under the SDC's 1.0 ns.
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 20
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 
@@ -242,5 +258,6 @@ puts [format "After repair: setup WNS %.3f TNS %.3f ns at slow, hold WNS %.3f ns
           [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
           [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
 puts "Largest clock leaf: [largest_leaf] sinks"
+report_clock_slew $build/reports/cts_clock_slew.txt "Clock tree stage"
 
 write_db $build/8_cts.odb

@@ -108,3 +108,279 @@ proc largest_leaf {} {
     }
     return $largest
 }
+
+# ============================================================================
+# Clock slew
+# ============================================================================
+
+# Clock nets with the worst slew on them (driver or load) and the pin that
+# has it, from the clock ports and every cell output that a clock reaches
+proc clock_nets_by_slew {} {
+    set nets {}
+    set ports [get_ports {clk_dsp hclk}]
+    set drivers [get_pins -of_objects [get_cells *] -filter "direction==output"]
+    foreach driver [concat $ports $drivers] {
+        if {$driver in $ports} {
+            set net [get_nets -quiet [get_full_name $driver]]
+        } elseif {[llength [get_property $driver clocks]]} {
+            set net [get_nets -quiet -of_objects $driver]
+        } else {
+            continue
+        }
+        if {$net eq ""} {
+            continue
+        }
+        set worst [get_property $driver slew_max]
+        set worst_pin $driver
+        set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+        foreach load $loads {
+            set slew [get_property $load slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin $load
+            }
+        }
+        lappend nets [list $driver $worst $worst_pin [llength $loads]]
+    }
+    return [lsort -real -decreasing -index 1 $nets]
+}
+
+# Clock-pin slews of a stage: the pins read, those over the tree's build
+# target and over the limit, and the slowest nets with their drivers
+proc report_clock_slew {path label {target 0.20} {limit 0.25}} {
+    set ports [get_ports {clk_dsp hclk}]
+    set nets [clock_nets_by_slew]
+    set pins 0
+    set over_target 0
+    set over_limit 0
+    set slowest 0.0
+    foreach entry $nets {
+        lassign $entry driver worst worst_pin loads
+        incr pins [expr {$loads + 1}]
+        if {$worst > $target} {
+            incr over_target
+        }
+        if {$worst > $limit} {
+            incr over_limit
+        }
+        set slowest [expr {max($slowest, $worst)}]
+    }
+    set lines [list [format "# clock-pin slew, %s" $label] \
+                   [format "clock nets   %d  pins %d" [llength $nets] $pins] \
+                   [format "slowest      %.3f ns" $slowest] \
+                   [format "over %.2f    %d nets" $target $over_target] \
+                   [format "over %.2f    %d nets" $limit $over_limit]]
+    foreach entry [lrange $nets 0 19] {
+        lassign $entry driver worst worst_pin loads
+        set cell [expr {[lsearch -exact $ports $driver] >= 0 ? "port" : [get_property [get_cells -of_objects $driver] ref_name]}]
+        lappend lines [format "net          %.3f ns  %-22s fanout %2d  %s -> %s" $worst $cell $loads \
+                           [get_full_name $driver] [get_full_name $worst_pin]]
+    }
+    set file [open $path w]
+    puts $file [join $lines \n]
+    close $file
+    puts [format "%s: clock pins %d, slowest %.3f ns, %d nets over %.2f ns, %d over %.2f ns" \
+              $label $pins $slowest $over_target $target $over_limit $limit]
+    return $over_limit
+}
+
+# Half perimeter of a net's pins in um
+proc net_span {net} {
+    set block [ord::get_db_block]
+    set db_net [$block findNet [get_full_name $net]]
+    if {$db_net eq "NULL"} {
+        return 0.0
+    }
+    set xs {}
+    set ys {}
+    foreach term [concat [$db_net getITerms] [$db_net getBTerms]] {
+        set box [$term getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2} {
+        return 0.0
+    }
+    return [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+                   + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double([$block getDbUnitsPerMicron])}]
+}
+
+# A clock net over the target is mended in the tree. A buffer driver takes
+# the next size up to buf_16. A buf_16 whose loads lie together far from it
+# gets a buf_16 repeater halfway to them; one whose loads are spread gets a
+# twin on the same input, which takes the farther half. A port's one load
+# moves beside the pin. Clock gates and muxes are listed, not changed. With
+# allow_split 0, on a routed layout, buffers are only resized.
+proc mend_clock_slew {target rounds estimate {allow_split 1}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set resized 0
+    set split 0
+    set repeated 0
+    set moved 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set changed 0
+        set twins {}
+        set repeaters {}
+        set moves {}
+        foreach entry [clock_nets_by_slew] {
+            lassign $entry driver worst worst_pin loads
+            if {$worst <= $target} {
+                break
+            }
+            set name [get_full_name $driver]
+            # The macro tree is left whole, since its lead is set by delay
+            # cells at its root, and a mend is not mended again
+            if {[regexp {^macro_clock_|^clock_repeater_|_twin[0-9]+$} [lindex [split $name /] 0]]} {
+                continue
+            }
+
+            # Only a long net is mended. On a short one the slow edge comes
+            # from the estimate's view of the pins, which routing does not
+            # bear out.
+            if {[llength [get_ports -quiet $name]]} {
+                set span [net_span [get_nets $name]]
+            } else {
+                set span [net_span [get_nets -of_objects $driver]]
+            }
+            if {$span < 300} {
+                puts [format "Clock slew: %s at %.3f ns on %.0f um of net, not mended" $name $worst $span]
+                continue
+            }
+
+            # Clock port
+            set port [get_ports -quiet $name]
+            if {[llength $port]} {
+                set bterm [$block findBTerm $name]
+                set iterms [[$bterm getNet] getITerms]
+                if {!$allow_split || [llength $iterms] != 1} {
+                    puts [format "Clock slew: port %s at %.3f ns, not mended" $name $worst]
+                    continue
+                }
+                set first [[lindex $iterms 0] getInst]
+                set box [$bterm getBBox]
+                set core [$block getCoreArea]
+                set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$first getMaster] getWidth])}]
+                set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$first getMaster] getHeight])}]
+                lassign [$first getLocation] first_x first_y
+                if {abs($first_x - $x) + abs($first_y - $y) < 20 * $dbu} {
+                    puts [format "Clock slew: port %s at %.3f ns beside its buffer, not mended" $name $worst]
+                    continue
+                }
+                lappend moves [list $first $x $y $name $worst]
+                continue
+            }
+
+            # Resize
+            set inst [get_cells -of_objects $driver]
+            set master [get_property $inst ref_name]
+            if {![regexp {^sg13g2_buf_([0-9]+)$} $master -> strength]} {
+                puts [format "Clock slew: %s (%s) at %.3f ns, not mended" $name $master $worst]
+                continue
+            }
+            if {$strength < 16} {
+                replace_cell $inst sg13g2_buf_[dict get {1 2 2 4 4 8 8 16} $strength]
+                incr resized
+                incr changed
+                continue
+            }
+            if {!$allow_split} {
+                puts [format "Clock slew: %s (%s) at %.3f ns, left for the tree stages" $name $master $worst]
+                continue
+            }
+
+            # Loads of a buf_16
+            set db_inst [$block findInst [get_full_name $inst]]
+            set out_net [[$db_inst findITerm X] getNet]
+            lassign [$db_inst getLocation] driver_x driver_y
+            set sinks {}
+            set x_sum 0.0
+            set y_sum 0.0
+            foreach iterm [$out_net getITerms] {
+                if {[$iterm getIoType] eq "INPUT"} {
+                    lassign [[$iterm getInst] getLocation] x y
+                    lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
+                    set x_sum [expr {$x_sum + $x}]
+                    set y_sum [expr {$y_sum + $y}]
+                }
+            }
+            set centre_x [expr {$x_sum / [llength $sinks]}]
+            set centre_y [expr {$y_sum / [llength $sinks]}]
+            set reach [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+            set spread 0.0
+            foreach sink $sinks {
+                set spread [expr {max($spread, abs([lindex $sink 1] - $centre_x) + abs([lindex $sink 2] - $centre_y))}]
+            }
+
+            # Repeater halfway to loads that lie together
+            if {[llength $sinks] < 2 || $reach > $spread} {
+                lappend repeaters [list $db_inst $sinks $name $worst \
+                                       [expr {round(($driver_x + $centre_x) / 2)}] [expr {round(($driver_y + $centre_y) / 2)}]]
+                continue
+            }
+
+            # Twins, repeaters and moves are made in the database once the
+            # round's resizes are done, and the estimate is brought up to
+            # date before the next round. The resizer's own buffer insertion
+            # calls the detailed placer, which is not set up at every stage.
+            lappend twins [list $db_inst $sinks $name $worst]
+        }
+        foreach repeater $repeaters {
+            lassign $repeater db_inst sinks name worst x y
+            incr repeated
+            set buffer [odb::dbInst_create $block [$db_inst getMaster] clock_repeater_$repeated]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect [[$db_inst findITerm X] getNet]
+            set buffer_net [odb::dbNet_create $block clock_repeater_net_$repeated]
+            $buffer_net setSigType CLOCK
+            [$buffer findITerm X] connect $buffer_net
+            foreach sink $sinks {
+                set iterm [lindex $sink 3]
+                $iterm disconnect
+                $iterm connect $buffer_net
+            }
+            puts [format "Clock slew: %s at %.3f ns, repeater %d halfway to its %d loads" $name $worst $repeated [llength $sinks]]
+            incr changed
+        }
+        foreach move $moves {
+            lassign $move first x y name worst
+            $first setLocation $x $y
+            puts [format "Clock slew: port %s at %.3f ns, %s moved beside it" $name $worst [$first getName]]
+            incr moved
+            incr changed
+        }
+        foreach twin_entry $twins {
+            lassign $twin_entry db_inst sinks name worst
+            set far [lrange [lsort -real -decreasing -index 0 $sinks] 0 [expr {[llength $sinks] / 2 - 1}]]
+            set x_sum 0.0
+            set y_sum 0.0
+            foreach sink $far {
+                set x_sum [expr {$x_sum + [lindex $sink 1]}]
+                set y_sum [expr {$y_sum + [lindex $sink 2]}]
+            }
+            set twin_name [$db_inst getName]_twin$round
+            set twin [odb::dbInst_create $block [$db_inst getMaster] $twin_name]
+            $twin setLocation [expr {round($x_sum / [llength $far])}] [expr {round($y_sum / [llength $far])}]
+            $twin setPlacementStatus PLACED
+            [$twin findITerm A] connect [[$db_inst findITerm A] getNet]
+            set twin_net [odb::dbNet_create $block ${twin_name}_net]
+            $twin_net setSigType CLOCK
+            [$twin findITerm X] connect $twin_net
+            foreach sink $far {
+                set iterm [lindex $sink 3]
+                $iterm disconnect
+                $iterm connect $twin_net
+            }
+            puts [format "Clock slew: %s at %.3f ns, twin takes %d of its %d loads" $name $worst [llength $far] [llength $sinks]]
+            incr split
+            incr changed
+        }
+        if {!$changed} {
+            break
+        }
+        eval $estimate
+    }
+    puts "Clock slew mended: $resized buffers resized, $repeated repeaters, $split twins, $moved moved"
+    return [expr {$resized + $repeated + $split + $moved}]
+}

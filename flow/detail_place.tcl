@@ -51,7 +51,9 @@ foreach bterm [$block getBTerms] {
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-repair_design
+# The slew margin holds data edges near 0.8 ns on the estimate, since
+# routing and fill add to it before the SDC's 1.0 ns is judged.
+repair_design -slew_margin 20
 
 # Setup repair here takes only the worst fifth of the failing endpoints. The
 # rest waits for the clock tree, which keeps this stage to minutes.

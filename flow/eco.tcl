@@ -8,6 +8,7 @@ set round [file rootname $::env(ECO_OUTPUT)]
 source $::env(RIM_ROOT)/flow/setup.tcl
 source $::env(RIM_ROOT)/flow/parasitics.tcl
 source $::env(RIM_ROOT)/flow/eco_common.tcl
+source $::env(RIM_ROOT)/flow/cts_measure.tcl
 
 set reports $build/reports
 file mkdir $reports
@@ -33,6 +34,7 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format full_cloc
     -fields {slew capacitance fanout} > $reports/${round}_setup_before.txt
 report_checks -path_delay min -corner fast -group_path_count 5 > $reports/${round}_hold_before.txt
 report_stage "Routed"
+report_clock_slew $reports/${round}_clock_slew.txt "Routed $round"
 
 # ============================================================================
 # Snapshot
@@ -50,10 +52,17 @@ eco_snapshot
 set_dont_use [get_lib_cells */sg13g2_buf_1]
 
 eco_start_incremental
+
+# A clock net over 0.23 ns on the extraction takes a larger buffer, which
+# leaves the fill's share of the 0.25 ns limit. A driver that is already the
+# largest is reported, and the closure stops on it if it is over the limit.
+mend_clock_slew 0.23 2 {} 0
+
 repair_design -slew_margin 20 -cap_margin 15
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 report_stage "Repaired"
+report_clock_slew $reports/${round}_clock_slew_repaired.txt "Repaired $round"
 
 eco_legalize
 eco_release_changed_nets $reports/${round}_congestion.rpt

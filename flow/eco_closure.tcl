@@ -8,6 +8,7 @@ set round [file rootname $::env(ECO_OUTPUT)]
 source $::env(RIM_ROOT)/flow/setup.tcl
 source $::env(RIM_ROOT)/flow/parasitics.tcl
 source $::env(RIM_ROOT)/flow/eco_common.tcl
+source $::env(RIM_ROOT)/flow/cts_measure.tcl
 
 set reports $build/reports
 file mkdir $reports
@@ -21,48 +22,68 @@ unset_case_analysis [get_ports test_mode]
 
 # repair_design judges a routed net by its Steiner estimate, which misses the
 # detours around the macros, so the misses of the extracted layout are
-# listed here and mended one pin at a time. The list is taken on the
-# extraction with grounded fill and 10% more capacitance, so that a pin within 10% of its
-# limit is mended too: this stage's own rerouting moves the coupling of the
-# nets beside the ones it changes. A trial that listed with 3% left two pins
-# over after its reroute of 141 nets (a buf_1 net from 0.290 to 0.308 pF).
+# listed here and mended one net at a time. The list is taken on the
+# extraction with grounded fill and 10% more capacitance, so that a pin within
+# 10% of its limit is mended too: this stage's own rerouting moves the
+# coupling of the nets beside the ones it changes. A trial that listed with
+# 3% left two pins over after its reroute of 141 nets (a buf_1 net from 0.290
+# to 0.308 pF).
 set filled $::env(ECO_FILLED)
 read_corner_spefs_with_margin $filled/final.spef 0.10
-report_check_types -max_slew -max_capacitance -violators > $reports/${round}_before.txt
-set report [open $reports/${round}_before.txt]
-set violators {}
-foreach line [split [read $report] \n] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]
-        && $name ni $violators} {
-        lappend violators $name
-    }
-}
-close $report
-puts "Pins over their slew or capacitance limit with 10% more capacitance: [llength $violators]"
 
-# Bounded analysis
-# The block is timed with its metal fill drawn as grounded wires on late
-# paths and without fill on early paths, so repair reads the fill stage's
-# extraction of this layout with -max and the unfilled one with -min.
-foreach corner {slow fast} {
-    read_spef -corner $corner -max $filled/final_$corner.spef
-    read_spef -corner $corner -min $build/${round}_$corner.spef
+proc list_violators {path} {
+    report_check_types -max_slew -max_capacitance -violators -no_line_splits > $path
+    set report [open $path]
+    set violators {}
+    foreach line [split [read $report] \n] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]
+            && $name ni $violators} {
+            lappend violators $name
+        }
+    }
+    close $report
+    return $violators
 }
+
+# Clock pins are the tree's to mend, never the data repair's
+proc split_violators {violators} {
+    set data {}
+    set clock {}
+    foreach name $violators {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            set pin [get_ports -quiet $name]
+        }
+        if {[llength $pin] != 1} {
+            error "eco_closure.tcl: $name is neither one instance pin nor a port"
+        }
+        if {[llength [get_property $pin clocks]]} {
+            lappend clock $name
+        } else {
+            lappend data $name
+        }
+    }
+    return [list $data $clock]
+}
+
+lassign [split_violators [list_violators $reports/${round}_before.txt]] violators clock_violators
+puts "Pins over their slew or capacitance limit with 10% more capacitance: [llength $violators] data, [llength $clock_violators] clock"
 
 # ============================================================================
 # Snapshot
 # ============================================================================
 
 eco_snapshot
+eco_start_incremental
 
 # ============================================================================
 # Drivers
 # ============================================================================
 
-eco_start_incremental
-
-# A driver over its limit takes the next drive strength of its cell, or else
-# a buffer beside it for all its loads.
+# A data net with a pin over its limit has its driver sized up one step at a
+# time, listed again after each pass, for up to three passes. A net that is
+# still over then gets a buffer for all its loads. Macro inputs get a buffer
+# of their own below.
 proc stronger_cell {master} {
     if {![regexp {^(.*_)([0-9]+)$} $master -> base strength]} {
         return ""
@@ -81,51 +102,134 @@ proc pin_location {pin} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-set mended_nets {}
-set resized 0
-set buffered 0
-foreach name $violators {
+# Cell output that drives a listed pin's net, or "" for an input port or a
+# macro
+proc net_driver {name} {
     set pin [get_pins -quiet $name]
     if {[llength $pin] != 1} {
-        error "eco_closure.tcl: $name is not one instance pin"
+        set pin [get_ports -quiet $name]
+        if {[llength $pin] != 1} {
+            return ""
+        }
     }
-    if {[get_property $pin direction] ne "output"} {
-        continue
-    }
-    set inst [get_cells -of_objects $pin]
-    set net [get_nets -of_objects $pin]
-    set cell [stronger_cell [get_property $inst ref_name]]
-    if {$cell ne ""} {
-        replace_cell $inst $cell
-        incr resized
+    if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+        set driver $pin
     } else {
-        incr buffered
-        insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [pin_location $pin] \
-            -buffer_name eco_pin_buffer_$buffered -net_name eco_pin_net_$buffered
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
     }
-    lappend mended_nets [get_full_name $net]
+    if {[llength $driver] != 1 || [[[sta::sta_to_db_pin $driver] getInst] isBlock]} {
+        return ""
+    }
+    return $driver
 }
+
+set resized 0
+set buffered 0
+set pending $violators
+for {set pass 1} {$pass <= 3 && [llength $pending]} {incr pass} {
+    set drivers {}
+    foreach name $pending {
+        set driver [net_driver $name]
+        if {$driver ne "" && [get_full_name $driver] ni $drivers} {
+            lappend drivers [get_full_name $driver]
+        }
+    }
+    set changed 0
+    foreach name $drivers {
+        set inst [get_cells -of_objects [get_pins $name]]
+        set cell [stronger_cell [get_property $inst ref_name]]
+        if {$cell ne ""} {
+            replace_cell $inst $cell
+            incr resized
+            incr changed
+        }
+    }
+    lassign [split_violators [list_violators $reports/${round}_pass$pass.txt]] pending
+    puts "Driver pass $pass: $changed drivers sized up, [llength $pending] data pins still over with 10% more capacitance"
+    if {!$changed} {
+        break
+    }
+}
+
+# A net still over gets a buf_8 for all its loads: beside the driver, or
+# halfway to the loads where they lie over 200 um away.
+set still_over {}
+foreach name $pending {
+    set driver [net_driver $name]
+    if {$driver ne "" && [get_full_name $driver] ni $still_over} {
+        lappend still_over [get_full_name $driver]
+    }
+}
+foreach name $still_over {
+    set driver [get_pins $name]
+    set net [get_nets -of_objects $driver]
+    lassign [pin_location $driver] driver_x driver_y
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach load $loads {
+        lassign [pin_location $load] x y
+        set x_sum [expr {$x_sum + $x}]
+        set y_sum [expr {$y_sum + $y}]
+    }
+    set x [expr {$x_sum / [llength $loads]}]
+    set y [expr {$y_sum / [llength $loads]}]
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 200} {
+        set location [list [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]]
+    } else {
+        set location [list $driver_x $driver_y]
+    }
+    incr buffered
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location $location \
+        -buffer_name eco_pin_buffer_$buffered -net_name eco_pin_net_$buffered
+    puts "Data net buffered after three passes: [get_full_name $net] ([get_property [get_cells -of_objects $driver] ref_name])"
+}
+
+# ============================================================================
+# Bounded analysis
+# ============================================================================
+
+# The block is timed with its metal fill drawn as grounded wires on late
+# paths and without fill on early paths, so repair reads the fill stage's
+# extraction of this layout with -max and the unfilled one with -min.
+foreach corner {slow fast} {
+    read_spef -corner $corner -max $filled/final_$corner.spef
+    read_spef -corner $corner -min $build/${round}_$corner.spef
+}
+
+# A clock pin over the limit on the bounded analysis stops the round: the
+# tree has to be mended at its own stages, with the SRAM lead measured again.
+# The clock nets are read here, since report_check_types does not apply the
+# SDC's -clock_path limit to clock pins.
+set clock_over {}
+foreach entry [clock_nets_by_slew] {
+    lassign $entry driver worst worst_pin loads
+    if {$worst <= 0.25} {
+        break
+    }
+    lappend clock_over [format "%s at %.3f ns" [get_full_name $worst_pin] $worst]
+}
+if {[llength $clock_over]} {
+    error "eco_closure.tcl: [llength $clock_over] clock nets over 0.25 ns with fill, at [join $clock_over {, }]"
+}
+report_clock_slew $reports/${round}_clock_slew.txt "Closure with fill"
 
 # ============================================================================
 # Loads
 # ============================================================================
 
-# A macro input, or a load whose driver was not changed above, gets a buffer
-# of its own beside it.
+# A macro input over its limit gets a buffer of its own beside it
 foreach name $violators {
-    set pin [get_pins $name]
-    if {[get_property $pin direction] ne "input"} {
-        continue
-    }
-    set net [get_nets -of_objects $pin]
-    set on_macro [[[sta::sta_to_db_pin $pin] getInst] isBlock]
-    if {!$on_macro && [get_full_name $net] in $mended_nets} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"
+        || ![[[sta::sta_to_db_pin $pin] getInst] isBlock]} {
         continue
     }
     incr buffered
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [pin_location $pin] \
         -buffer_name eco_pin_buffer_$buffered -net_name eco_pin_net_$buffered
 }
+
 # ============================================================================
 # Fanout
 # ============================================================================
@@ -194,6 +298,9 @@ foreach inst [get_cells *] {
         continue
     }
     foreach pin [get_pins -quiet -of_objects $inst -filter "direction==output"] {
+        if {[llength [get_property $pin clocks]]} {
+            continue
+        }
         set slack [get_property $pin slack_max]
         if {$slack eq "" || $slack eq "INF" || $slack > 0.5 || [get_property $pin slew_max] < 0.6} {
             continue

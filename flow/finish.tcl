@@ -77,6 +77,7 @@ read_corner_spefs $build/final.spef
 
 report_clock_figures
 report_clock_skew
+report_clock_slew $reports/final_clock_slew.txt "Final"
 report_checks -path_delay max -corner slow -group_path_count 10 > $reports/final_setup.txt
 report_checks -path_delay min -corner fast -group_path_count 10 > $reports/final_hold.txt
 puts [format "Final: setup WNS %.3f TNS %.3f ns at slow, hold WNS %.3f ns at slow, %.3f ns at fast" \

@@ -44,10 +44,21 @@ puts [format "Global route: setup WNS %.3f TNS %.3f ns at slow, hold WNS %.3f ns
 # Repair
 # ============================================================================
 
+# Routed clock wires differ from the placement estimate, and repair leaves
+# clock nets alone, so a clock net over 0.22 ns is mended in the tree here.
+# The margin under 0.25 ns is for detailed routing and fill.
+report_clock_slew $reports/groute_clock_slew_before.txt "Global route, clock as built"
+global_route -start_incremental
+mend_clock_slew 0.22 1 {}
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_clock.rpt
+estimate_parasitics -global_routing
+
 # Long routed nets break slew and capacitance limits that the placement
 # estimate missed, so the design is repaired before the timing. The margins
-# cover sign-off's extraction at 1.12 times the nominal capacitance, and the
-# SRAM inputs' slew limit of 0.595 ns at the slow corner.
+# cover sign-off's extraction at 1.12 times the nominal capacitance, the
+# fill's capacitance against the SDC's 1.0 ns, and the SRAM inputs' slew
+# limit of 0.595 ns at the slow corner.
 repair_design -slew_margin 20 -cap_margin 15
 global_route -start_incremental
 detailed_placement
@@ -77,6 +88,7 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format full_cloc
     -fields {slew capacitance fanout} > $reports/groute_setup.txt
 report_checks -path_delay min -corner fast -group_path_count 5 > $reports/groute_hold.txt
 report_clock_figures
+report_clock_slew $reports/groute_clock_slew.txt "Global route"
 puts [format "After repair: setup WNS %.3f TNS %.3f ns at slow, hold WNS %.3f ns at slow, %.3f ns at fast" \
           [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
           [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
