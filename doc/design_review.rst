@@ -217,7 +217,7 @@ netlists, ran before the full rebuild.
      - serious
      - About 60 spare flip-flops with clock, reset and scan enable tied leave register clock pins that no clock reaches. Timing setup then reports unclocked registers and unconstrained endpoints, the floorplan check counts more scan flip-flops than it traces, and the scan shift simulation finds flip-flops on no chain
      - Spare flip-flops are clocked by the tree and stitched like every other flip-flop, with D tied, inserted after global placement and before scan stitching. The flag register of revision B is one of them
-     - Trial on the placed base: timing setup lists no unclocked or unconstrained endpoint, the floorplan check traces 5,540 of 5,540 scan flip-flops, the scan shift simulation passes, and the early sign-off run passes ``constrained``. Runs 016 and 017: the scan shift simulation (5,540 flip-flops) and the floorplan check pass on both final layouts, and sign-off ``constrained`` passes on both.
+     - Trial on the placed base: timing setup lists no unclocked or unconstrained endpoint, the floorplan check traces 5,540 of 5,540 scan flip-flops, the scan shift simulation passes, and the early sign-off run passes ``constrained``. Runs 016 and 017: the scan shift simulation (5,540 flip-flops) and the floorplan check pass on both final layouts, and sign-off ``constrained`` passes on both. Release 1.2 (run 024): the scan shift simulation passes with 5,523 flip-flops on both final layouts, 17 fewer after the covariance change (specification, section 7), and sign-off ``constrained`` passes on both.
    * - DR-26
      - serious
      - A ``[frozen]`` table that keeps ``placement`` passes a cell added where none was and fillers replaced. Release 1.0's revision B added 65 cells, changed 182 fillers and passed it
@@ -227,7 +227,7 @@ netlists, ran before the full rebuild.
      - minor
      - The plan asked for chains of 753 flip-flops, while release 1.0 has seven clk_dsp chains of 754 and one hclk chain of 211
      - The chains are balanced again with the spare flip-flops in the base, and revision B changes none
-     - Trial on the placed base: clk_dsp chains of 761 and 762, hclk chain of 211. Runs 016 and 017: the scan shift simulation passes through the same chains on both layouts, which the floorplan check traces as 762, 761, 761, 762, 761, 761, 761 and 211.
+     - Trial on the placed base: clk_dsp chains of 761 and 762, hclk chain of 211. Runs 016 and 017: the scan shift simulation passes through the same chains on both layouts, which the floorplan check traces as 762, 761, 761, 762, 761, 761, 761 and 211. Release 1.2 (run 024): chains 0 to 5 hold 759 flip-flops, chain 6 holds 758 and chain 7 holds 211, the same on both layouts, and the scan shift simulation passes through them.
    * - DR-28
      - minor
      - Release 1.0's exception names the register that synthesis gives (``sample_uncorrectable$_DFF_P_``). In a metal-only change the register is a spare of the base with a spare's name, so the exception would match nothing, and a rename would count as one cell removed and one added
@@ -276,3 +276,49 @@ on copies of release 1.1's final layouts ran before the rebuild.
      - Activ is at 32.8% of its 35% global minimum, about 97,000 um2 short. Front-end fill may not lie over any cell, filler cells included, which leaves only the band between core and die and the macro halos, less the kit's spaces to GatPoly, Cont and NWell
      - No GatPoly fill (24.0% against 15%). The densest legal Activ pattern is computed before the stage is built. If Activ stays under 35%, that is a listed miss with its figure and cause, and the halos and outline stay
      - Run 020: the densest legal pattern places 214,975 um2 of Activ fill in 11,856 pieces (85% of the legal area), and Activ reaches 37.73% globally and 31.5 to 40.2% in every window, with no listed miss. The density runs of both revisions judge it
+
+6 Findings on the transition limits
+===================================
+
+The findings below concern the plan for release 1.3, which puts transition
+limits on data and clock paths into the constraints of both modes and
+closes the block to them with its fill (specification, sections 5.2, 6.5
+and 6.10). The figures of the failing cases come from release 1.2's run
+records and from the slow and typical Liberty of the standard cells. One
+finding was refuted by a measurement and one was not adopted. Rows that
+wait on a run say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-34
+     - serious
+     - Nothing after the clock tree stage mends clock slew. The resizer leaves clock nets alone, so the repairs after global and detailed routing never act on a clock pin, while routed clock wires differ from the estimate (run 009: a macro clock net estimated at about 600 um routed at 1,269 um) and the judged figure adds the fill. The closure's list of pins over a limit would also take clock pins for data pins: a buffer after a ``buf_16`` (no stronger variant) slows the edge, a buffer after ``slgcp_1`` (the only clock gate) delays a whole unit after the SRAM clock lead is set, and a buffer on one sink shifts its leaf against the +0.052 ns of hold at fast with fill (run 024)
+     - The trees are built to 0.20 ns at slow on the clock tree stage's estimate. Clock-pin slews are reported after global and after detailed routing, and a pin over the limit is mended in the tree, with the SRAM clock lead and skew measured again, never by the data repair. The closure keeps off clock nets, and a clock pin over the limit at closure stops the round
+     - The clock-slew check (``make clock-slew``) on both final layouts at slow, typical and fast in func and shift, with fill, and the clock-slew reports after global and after detailed routing. OpenSTA does not apply the SDC's ``-clock_path`` limit to clock pins (run 025: ``report_check_types`` lists none of the 17 clock pins over 0.25 ns on release 1.2's revision A with fill), so the clock-slew check reads each pin itself. Open until the release run
+   * - DR-35
+     - serious (refuted)
+     - The slew check was thought to skip pins that case analysis holds constant, so that no check would read the scan-enable network, which reaches the SCE pin of every scan flip-flop, or the test-mode network
+     - None to the flow. The specification states that the data limit covers both networks (section 5.2)
+     - Measured on release 1.2's revision A at slow in func, with ``scan_en`` held at 0: with a test limit of 0.05 ns, ``report_check_types -max_slew`` listed the SCE pin of every scan flip-flop, 5,534 connected SCE pins, the slowest at 0.840 ns (0.868 ns with fill), and 7,599 of the 7,604 pins of the test-mode network (run 025). Sign-off ``electrical`` and the filled timing judge these pins like any other
+   * - DR-36
+     - serious
+     - Revision B's 56 gated sample nets have a weaker driver. Each is driven by a spare ``nor2b_1``, whose edge reaches 1.0 ns at about 78 fF at slow (0.838 ns at 64.8 fF and 1.376 ns at 108 fF in the Liberty table), where revision A's ``sdfrbpq_1`` reaches it at about 158 fF. Repair runs on revision A only, so a net of 78 to 158 fF passes in A and fails in B, which may add or resize nothing
+     - Each closure round's revision B, made by its ECO and timed with fill, is judged against the limit. Where one of its nets would pass 0.9 ns, the remedy goes into the base: a stronger spare gate type, or a buffer in the base beside the sample register that the ECO rewires behind the gate, with no cell moved
+     - The filled timing and sign-off ``electrical`` of revision B, and the trial's figures for the 56 nets (run 025). Open until the release run
+   * - DR-37
+     - moderate
+     - Sign-off times slow, typical and fast, and its clock-pin check asks for 150 ps at typical. The library's slow-to-typical edge ratio is about 1.54 (``buf_8`` at 187 fF: 0.162 ns against 0.105 ns), so a clock pin at 0.23 to 0.25 ns at slow passes a check made at slow only and fails sign-off's
+     - The trees are built to 0.20 ns at slow, and the clock-slew check runs at typical as well as at slow and fast
+     - The clock-slew check and sign-off ``clocks`` on both final layouts. Open until the release run
+   * - DR-38
+     - moderate (not adopted)
+     - The transition limits are not in the locked limits, so a later edit that loosened ``set_max_transition`` would still pass sign-off with the lock compared
+     - None. The locked limits hold what the requirements fix, and the transition limits are the specification's own, which sign-off ``electrical`` reads from the constraints in every run and the release record states
+     - Sign-off ``electrical`` in every run, and the record of release 1.3's release run. Open until the release run

@@ -98,6 +98,34 @@ Test and BIST pins              25% of period    25% of period
 The constraints select the mode with the variable ``RIM_MODE`` (``func`` or
 ``shift``), set in the environment of the timing tool.
 
+4.1 Transition limits
+---------------------
+
+From release 1.3 the constraints of both modes carry transition limits at
+every corner (specification, section 5.2), and the chip's timing should
+apply them at the block. They are listed below.
+
+========================================  ========  ==================================
+Pins                                      Limit     Source
+========================================  ========  ==================================
+Every data pin, ports included            1.0 ns    ``set_max_transition``
+Every clock path pin, clk_dsp and hclk    0.25 ns   ``set_max_transition -clock_path``
+SRAM macro inputs                         0.595 ns  Liberty, slow corner
+========================================  ========  ==================================
+
+The clock paths begin at the ``clk_dsp`` and ``hclk`` ports. The chip must
+therefore drive every data input port with an edge of at most 1.0 ns and
+each clock port with an edge of at most 0.25 ns, and an output port's load
+must keep its edge within 1.0 ns. The SRAM limit applies inside the block
+and matters where the chip's timing reads the block's netlist and SPEF
+flat.
+
+Release 1.3's views, the SPEF of each corner in both bounds and the Liberty
+models, are rebuilt by its release run and replace those of release 1.2.
+The clock ports are driven in the block's own timing by a ``buf_4``
+(``set_driving_cell``), which the chip's clock edge must not be slower
+than.
+
 5 Power
 =======
 
@@ -113,9 +141,10 @@ allow for both.
 ======
 
 Scan runs at 25 MHz with ``test_mode`` and ``scan_en`` high. Chains 0 to 6
-shift on ``clk_dsp`` and chain 7 on ``hclk``. Chains 0 to 6 hold 761 or
-762 flip-flops each, the 51 spare flip-flops included, and chain 7 holds
-211 (``build/rim/reports/scan_chains.txt``). Both revisions have the same
+shift on ``clk_dsp`` and chain 7 on ``hclk``. In release 1.2 (run 024)
+chains 0 to 5 hold 759 flip-flops each and chain 6 holds 758, the 51 spare
+flip-flops included, and chain 7 holds 211, 5,523 in all
+(``build/rim/reports/scan_chains.txt``). Both revisions have the same
 chains. The memory BIST runs from ``bist_start`` or the BIST_CONTROL
 register and reports on ``bist_done`` and ``bist_fail``.
 

@@ -397,6 +397,61 @@ crossing, the reset synchronizer, the register file and the BIST controller
 run on the free-running clocks, so a configuration write, the admission
 timer and a BIST run never wait on a closed gate.
 
+5.2 Transition limits
+---------------------
+
+The constraints of both modes limit the transition time at every pin, at
+every corner. The two limits are listed below.
+
+==============================  =======  ======================================================
+Pins                            Limit    Constraint
+==============================  =======  ======================================================
+Every data pin, ports included  1.0 ns   ``set_max_transition 1.0 [current_design]``
+Every clock path pin            0.25 ns  ``set_max_transition -clock_path 0.25 [all_clocks]``
+==============================  =======  ======================================================
+
+The data limit is about 12% of the clk_dsp period. Slow edges on long wires
+are the nets most exposed to coupling noise, and no analysis in this flow
+computes that noise, because OpenSTA has no noise or delta-delay analysis.
+Delays are also least accurate near the last point of the Liberty tables
+(2.507 ns at the slow corner), where such edges fall. A chip's timing
+applies a transition limit of its own and would otherwise find these pins
+inside the block. Liberty's tighter pin limits still hold, such as the
+0.595 ns of the SRAM inputs at the slow corner.
+
+The clock limit holds on both networks, clk_dsp and hclk, from the clock
+ports through the trunk, buffers, clock gates and muxes to the register,
+latch and macro clock pins. The trees are built to a tighter target
+(section 6.5).
+
+The scan-enable and test-mode networks are held constant by case analysis
+in each mode, and the data limit covers them as well, because OpenSTA's
+slew check reads pins held constant by case analysis (DR-35).
+
+The limits are judged in the three ways listed below. A pin over its limit
+in any of them fails ``make signoff``.
+
+================================  ==============================  ========================  ===================================
+Check                             Parasitics                      Corners and modes         Pins
+================================  ==============================  ========================  ===================================
+Sign-off ``electrical``           extraction without fill         every corner, func and    every pin, against Liberty's and
+                                                                  shift                     the constraints' limits
+Filled timing                     grounded fill on late paths,    slow and fast, func and   every pin, 0 over
+                                  no fill on early paths          shift
+Clock-slew check                  grounded fill on late paths     slow, typical and fast,   every pin of both clock trees,
+                                                                  func and shift            over 0.25 ns fails
+================================  ==============================  ========================  ===================================
+
+The filled timing is that of section 6.9 (``make filled-timing``). The
+clock-slew check (``make clock-slew``, ``scripts/check_clock_slew.py``)
+reads the slew at every pin of the clock trees, buffers, clock gates, muxes
+and clock pins alike, on each final layout. Its self-test must see it fail
+on a bad input. OpenSTA reads the ``-clock_path`` limit but does not apply
+it to clock pins: on release 1.2's revision A with fill at slow,
+``report_check_types -max_slew`` listed none of the 17 clock pins over
+0.25 ns (run 025). The clock limit is therefore judged by the clock-slew
+check, and the flow reads clock-pin slews itself.
+
 6 Size and floorplan
 ====================
 
@@ -504,6 +559,26 @@ pins have a tree of their own, tapped where the trunk ends: it splits the
 macros into columns before rows, so that its drivers stand in the
 macro-free band across the middle of the core, and delay cells at its root
 set the lead. hclk has its own small tree in the north-west corner.
+
+Both trees are built to a transition of 0.20 ns at the slow corner on the
+clock tree stage's estimate, under the limit of 0.25 ns (section 5.2).
+Sign-off's clock-pin check asks for 150 ps at the typical corner, and the
+library's edges are about 1.5 times slower at slow than at typical
+(``buf_8`` at 187 fF gives 0.162 ns against 0.105 ns), which puts that check
+near 0.23 ns at slow. Routing and fill then add to the estimate: in run 009
+a macro clock net estimated at about 600 um routed at 1,269 um. The
+resizer leaves clock nets alone, so no data repair can mend a clock edge.
+Clock-pin slews are therefore reported after global routing and after
+detailed routing, and a net over its stage's target is mended in the tree.
+A buffer takes the next size up to ``buf_16``. A ``buf_16`` whose loads
+lie together far from it gets a ``buf_16`` repeater halfway to them, and
+one whose loads are spread gets a twin on the same input that takes the
+farther half. The port's first buffer moves beside the pin. Only nets over
+300 um are mended, and the macro tree is left whole because delay cells at
+its root set its lead. The targets are 0.20 ns at the clock tree stage and
+0.22 ns after global routing on their estimates, and 0.23 ns on the
+extraction of the routed rounds, where buffers are only resized. The SRAM
+clock lead and the skew are measured again after each stage.
 
 6.6 RTL freeze
 --------------
@@ -689,6 +764,32 @@ revision B, whose metal-only ECO reroutes about 155 nets and can resize
 nothing. Revision B's remedies are its routing, its keep-out grading and the
 spare set's delay cells.
 
+6.10 Transition repair
+----------------------
+
+Repair at placement, after the clock tree, after global routing and in the
+routed rounds reads the data limit of the constraints (section 5.2) with a
+margin for the capacitance that the fill adds. The closure then mends
+every data pin whose edge passes 1.0 ns on the grounded-fill extraction
+with its capacitance raised by 10%. It sizes the driver first, and adds a
+buffer where the library has no stronger variant or the wire is long.
+
+The closure keeps off clock nets. ``buf_16`` has no stronger variant and
+``slgcp_1`` is the library's only clock gate, so a buffer after either
+would slow the edge or shift a whole leaf against the hold margin at fast.
+A clock pin over its limit at closure stops the round, and the pin is
+mended in the tree (section 6.5).
+
+Revision B can add no cell. Its 56 sample nets are driven by spare
+``nor2b_1`` gates, whose edge reaches 1.0 ns at about 78 fF at the slow
+corner, where revision A's sample registers (``sdfrbpq_1``) reach it at
+about 158 fF. Each closure round makes revision B by its ECO and times it
+with fill. Where one of revision B's nets would pass 0.9 ns, the remedy
+goes into the base, as a stronger spare gate type in the revision B set or
+as a buffer beside the sample register that the ECO rewires behind the
+gate, with no cell moved. The flag buffers and the rerouted nets are judged
+in the same way.
+
 7 Test
 ======
 
@@ -696,11 +797,32 @@ Every flip-flop is a scan flip-flop, in 8 chains stitched by location after
 global placement. Chains 0 to 6 hold the clk_dsp flip-flops, balanced by
 length, and chain 7 holds the 211 hclk flip-flops, so that ``scan_in[7]``
 and ``scan_out[7]`` stay on hclk. The 51 spare flip-flops (section 6.7) are
-stitched like the others, which makes the clk_dsp chains 761 and 762 long
-(5,540 flip-flops in all). Revision B changes no chain. No chain ends on
-the first stage of a synchronizer. A lockup latch is inserted where a chain changes clock. In
-test mode the reset synchronizer is bypassed and the macro enables are held
-low.
+stitched like the others. Revision B changes no chain. No chain ends on the
+first stage of a synchronizer. A lockup latch is inserted where a chain
+changes clock. In test mode the reset synchronizer is bypassed and the
+macro enables are held low.
+
+The chains of release 1.2 (run 024, both revisions) are listed below.
+
+==========  =======  ============
+Chains      Clock    Flip-flops
+==========  =======  ============
+0 to 5      clk_dsp  759 each
+6           clk_dsp  758
+7           hclk     211
+Total                5,523
+==========  =======  ============
+
+Release 1.1 had 5,540 scan flip-flops, in clk_dsp chains of 761 and 762.
+The covariance change of release 1.2 (section 6.6) removed 17, all of them
+in the block exponent register ``exponent`` of the covariance unit (5 bits,
+values 0 to 22). The state-machine pass of Yosys took that register for a
+state machine in release 1.1 and recoded it one-hot, in 22 flip-flops (``exponent[1]`` to
+``exponent[22]``). In release 1.2 the exponent is a count of ones, which
+Yosys does not read as a state machine, so the register stays binary, in 5
+flip-flops (``exponent[0]`` to ``exponent[4]``). The two synthesized
+netlists differ in no other flip-flop. The covariance unit falls from 1,195
+to 1,178 flip-flops, and the block from 5,489 to 5,472 before the spares.
 
 The memory BIST runs March C- on all eight macros at once through their BIST
 ports (interface specification, section 6). It starts only when the datapath
