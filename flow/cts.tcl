@@ -176,8 +176,8 @@ file mkdir $build/reports
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_slew $build/reports/cts_clock_slew_built.txt "Clock tree as built"
-mend_clock_slew 0.20 4 {estimate_parasitics -placement}
-report_clock_slew $build/reports/cts_clock_slew_mended.txt "Clock tree mended"
+mend_clock_slew 0.20 1 {}
+estimate_parasitics -placement
 
 # ============================================================================
 # Macro clock lead
@@ -258,6 +258,5 @@ puts [format "After repair: setup WNS %.3f TNS %.3f ns at slow, hold WNS %.3f ns
           [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
           [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
 puts "Largest clock leaf: [largest_leaf] sinks"
-report_clock_slew $build/reports/cts_clock_slew.txt "Clock tree stage"
 
 write_db $build/8_cts.odb

@@ -187,7 +187,7 @@ proc report_clock_slew {path label {target 0.20} {limit 0.25}} {
 # Half perimeter of a net's pins in um
 proc net_span {net} {
     set block [ord::get_db_block]
-    set db_net [$block findNet [get_full_name $net]]
+    set db_net [sta::sta_to_db_net $net]
     if {$db_net eq "NULL"} {
         return 0.0
     }
@@ -205,23 +205,34 @@ proc net_span {net} {
                    + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double([$block getDbUnitsPerMicron])}]
 }
 
-# A clock net over the target is mended in the tree. A buffer driver takes
-# the next size up to buf_16. A buf_16 whose loads lie together far from it
-# gets a buf_16 repeater halfway to them; one whose loads are spread gets a
-# twin on the same input, which takes the farther half. A port's one load
-# moves beside the pin. Clock gates and muxes are listed, not changed. With
+# First name BASE_N that no instance or net has yet, since the stages after
+# the tree mend it again
+proc free_instance_name {base} {
+    set block [ord::get_db_block]
+    set index 1
+    while {[$block findInst ${base}_$index] ne "NULL" || [$block findNet ${base}_${index}_net] ne "NULL"} {
+        incr index
+    }
+    return ${base}_$index
+}
+
+# A clock net over the target is mended in the tree. The clock slews of a
+# session are not brought up to date after its own edits (a net mended by a
+# buffer halfway still read 0.370 ns there and 0.220 ns in a new session),
+# so each stage mends once and the next stage reads the result afresh.
+# A buffer driver takes the next size up to buf_16, and a buf_16 gets a
+# second buf_16 halfway to its farthest load. A port's one load moves beside
+# the pin. Clock gates and muxes are listed, not changed. With
 # allow_split 0, on a routed layout, buffers are only resized.
 proc mend_clock_slew {target rounds estimate {allow_split 1}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set resized 0
     set split 0
-    set repeated 0
     set moved 0
+    set created {}
     for {set round 1} {$round <= $rounds} {incr round} {
         set changed 0
-        set twins {}
-        set repeaters {}
         set moves {}
         foreach entry [clock_nets_by_slew] {
             lassign $entry driver worst worst_pin loads
@@ -230,8 +241,9 @@ proc mend_clock_slew {target rounds estimate {allow_split 1}} {
             }
             set name [get_full_name $driver]
             # The macro tree is left whole, since its lead is set by delay
-            # cells at its root, and a mend is not mended again
-            if {[regexp {^macro_clock_|^clock_repeater_|_twin[0-9]+$} [lindex [split $name /] 0]]} {
+            # cells at its root, and a mend is not mended again in one stage
+            set cell_name [lindex [split $name /] 0]
+            if {[string match macro_clock_* $cell_name] || $cell_name in $created} {
                 continue
             }
 
@@ -290,57 +302,33 @@ proc mend_clock_slew {target rounds estimate {allow_split 1}} {
             }
 
             # Loads of a buf_16
-            set db_inst [$block findInst [get_full_name $inst]]
-            set out_net [[$db_inst findITerm X] getNet]
+            set db_inst [sta::sta_to_db_inst $inst]
             lassign [$db_inst getLocation] driver_x driver_y
             set sinks {}
-            set x_sum 0.0
-            set y_sum 0.0
-            foreach iterm [$out_net getITerms] {
-                if {[$iterm getIoType] eq "INPUT"} {
-                    lassign [[$iterm getInst] getLocation] x y
-                    lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
-                    set x_sum [expr {$x_sum + $x}]
-                    set y_sum [expr {$y_sum + $y}]
+            foreach pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
+                lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+                lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
+            }
+            # A buf_16 over the target gets a buf_16 halfway to its farthest
+            # load, which takes every load nearer to it than to the driver
+            set farthest [lindex [lsort -real -decreasing -index 0 $sinks] 0]
+            set middle_x [expr {($driver_x + [lindex $farthest 1]) / 2.0}]
+            set middle_y [expr {($driver_y + [lindex $farthest 2]) / 2.0}]
+            set group {}
+            foreach sink $sinks {
+                lassign $sink distance x y pin
+                if {abs($x - $middle_x) + abs($y - $middle_y) < $distance} {
+                    lappend group $pin
                 }
             }
-            set centre_x [expr {$x_sum / [llength $sinks]}]
-            set centre_y [expr {$y_sum / [llength $sinks]}]
-            set reach [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
-            set spread 0.0
-            foreach sink $sinks {
-                set spread [expr {max($spread, abs([lindex $sink 1] - $centre_x) + abs([lindex $sink 2] - $centre_y))}]
-            }
-
-            # Repeater halfway to loads that lie together
-            if {[llength $sinks] < 2 || $reach > $spread} {
-                lappend repeaters [list $db_inst $sinks $name $worst \
-                                       [expr {round(($driver_x + $centre_x) / 2)}] [expr {round(($driver_y + $centre_y) / 2)}]]
-                continue
-            }
-
-            # Twins, repeaters and moves are made in the database once the
-            # round's resizes are done, and the estimate is brought up to
-            # date before the next round. The resizer's own buffer insertion
-            # calls the detailed placer, which is not set up at every stage.
-            lappend twins [list $db_inst $sinks $name $worst]
-        }
-        foreach repeater $repeaters {
-            lassign $repeater db_inst sinks name worst x y
-            incr repeated
-            set buffer [odb::dbInst_create $block [$db_inst getMaster] clock_repeater_$repeated]
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            [$buffer findITerm A] connect [[$db_inst findITerm X] getNet]
-            set buffer_net [odb::dbNet_create $block clock_repeater_net_$repeated]
-            $buffer_net setSigType CLOCK
-            [$buffer findITerm X] connect $buffer_net
-            foreach sink $sinks {
-                set iterm [lindex $sink 3]
-                $iterm disconnect
-                $iterm connect $buffer_net
-            }
-            puts [format "Clock slew: %s at %.3f ns, repeater %d halfway to its %d loads" $name $worst $repeated [llength $sinks]]
+            insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $group \
+                -location [list [expr {$middle_x / $dbu}] [expr {$middle_y / $dbu}]] \
+                -buffer_name clock_mend -net_name clock_mend_net
+            set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $group 0]] -filter "direction==output"]]
+            lappend created [get_full_name $buffer]
+            puts [format "Clock slew: %s at %.3f ns, %s halfway to its farthest load takes %d of its %d loads" \
+                      $name $worst [get_full_name $buffer] [llength $group] [llength $sinks]]
+            incr split
             incr changed
         }
         foreach move $moves {
@@ -350,37 +338,11 @@ proc mend_clock_slew {target rounds estimate {allow_split 1}} {
             incr moved
             incr changed
         }
-        foreach twin_entry $twins {
-            lassign $twin_entry db_inst sinks name worst
-            set far [lrange [lsort -real -decreasing -index 0 $sinks] 0 [expr {[llength $sinks] / 2 - 1}]]
-            set x_sum 0.0
-            set y_sum 0.0
-            foreach sink $far {
-                set x_sum [expr {$x_sum + [lindex $sink 1]}]
-                set y_sum [expr {$y_sum + [lindex $sink 2]}]
-            }
-            set twin_name [$db_inst getName]_twin$round
-            set twin [odb::dbInst_create $block [$db_inst getMaster] $twin_name]
-            $twin setLocation [expr {round($x_sum / [llength $far])}] [expr {round($y_sum / [llength $far])}]
-            $twin setPlacementStatus PLACED
-            [$twin findITerm A] connect [[$db_inst findITerm A] getNet]
-            set twin_net [odb::dbNet_create $block ${twin_name}_net]
-            $twin_net setSigType CLOCK
-            [$twin findITerm X] connect $twin_net
-            foreach sink $far {
-                set iterm [lindex $sink 3]
-                $iterm disconnect
-                $iterm connect $twin_net
-            }
-            puts [format "Clock slew: %s at %.3f ns, twin takes %d of its %d loads" $name $worst [llength $far] [llength $sinks]]
-            incr split
-            incr changed
-        }
         if {!$changed} {
             break
         }
         eval $estimate
     }
-    puts "Clock slew mended: $resized buffers resized, $repeated repeaters, $split twins, $moved moved"
-    return [expr {$resized + $repeated + $split + $moved}]
+    puts "Clock slew mended: $resized buffers resized, $split buffers added, $moved moved"
+    return [expr {$resized + $split + $moved}]
 }

@@ -56,13 +56,12 @@ eco_start_incremental
 # A clock net over 0.23 ns on the extraction takes a larger buffer, which
 # leaves the fill's share of the 0.25 ns limit. A driver that is already the
 # largest is reported, and the closure stops on it if it is over the limit.
-mend_clock_slew 0.23 2 {} 0
+mend_clock_slew 0.23 1 {} 0
 
 repair_design -slew_margin 20 -cap_margin 15
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 report_stage "Repaired"
-report_clock_slew $reports/${round}_clock_slew_repaired.txt "Repaired $round"
 
 eco_legalize
 eco_release_changed_nets $reports/${round}_congestion.rpt

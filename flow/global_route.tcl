@@ -49,6 +49,7 @@ puts [format "Global route: setup WNS %.3f TNS %.3f ns at slow, hold WNS %.3f ns
 # The margin under 0.25 ns is for detailed routing and fill.
 report_clock_slew $reports/groute_clock_slew_before.txt "Global route, clock as built"
 global_route -start_incremental
+detailed_placement
 mend_clock_slew 0.22 1 {}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_clock.rpt
@@ -88,7 +89,6 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format full_cloc
     -fields {slew capacitance fanout} > $reports/groute_setup.txt
 report_checks -path_delay min -corner fast -group_path_count 5 > $reports/groute_hold.txt
 report_clock_figures
-report_clock_slew $reports/groute_clock_slew.txt "Global route"
 puts [format "After repair: setup WNS %.3f TNS %.3f ns at slow, hold WNS %.3f ns at slow, %.3f ns at fast" \
           [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
           [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
