@@ -125,6 +125,7 @@ proc net_driver {name} {
 
 set resized 0
 set buffered 0
+set mended_drivers {}
 set pending $violators
 for {set pass 1} {$pass <= 3 && [llength $pending]} {incr pass} {
     set drivers {}
@@ -143,6 +144,7 @@ for {set pass 1} {$pass <= 3 && [llength $pending]} {incr pass} {
             incr resized
             incr changed
         }
+        lappend mended_drivers [get_full_name $inst]
     }
     lassign [split_violators [list_violators $reports/${round}_pass$pass.txt]] pending
     puts "Driver pass $pass: $changed drivers sized up, [llength $pending] data pins still over with 10% more capacitance"
@@ -288,13 +290,17 @@ puts "ECO pins: $resized drivers resized, $buffered buffers inserted"
 # such a gate: an xor2_1 of the covariance right product into 120 fF and
 # 260 um of wire at 1.77 ns of slew (1.47 ns of delay), at +0.018 ns. The
 # list of candidates is taken before any change, so that a buffer added here
-# is not judged again.
+# is not judged again, and a driver that the pin step sized or buffered is
+# left alone, since the extraction still gives it its old load.
 set weak_drivers 0
 set weak_buffered 0
 set weak_outputs {}
 foreach inst [get_cells *] {
     set master [get_property $inst ref_name]
     if {[string match *sdfrb* $master] || [string match *fill* $master] || [string match *antenna* $master]} {
+        continue
+    }
+    if {[get_full_name $inst] in $mended_drivers} {
         continue
     }
     foreach pin [get_pins -quiet -of_objects $inst -filter "direction==output"] {
