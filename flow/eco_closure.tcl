@@ -102,8 +102,8 @@ proc pin_location {pin} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Cell output that drives a listed pin's net, or "" for an input port or a
-# macro
+# Cell or macro output that drives a listed pin's net, or "" for an input
+# port
 proc net_driver {name} {
     set pin [get_pins -quiet $name]
     if {[llength $pin] != 1} {
@@ -117,7 +117,7 @@ proc net_driver {name} {
     } else {
         set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
     }
-    if {[llength $driver] != 1 || [[[sta::sta_to_db_pin $driver] getInst] isBlock]} {
+    if {[llength $driver] != 1} {
         return ""
     }
     return $driver

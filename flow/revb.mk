@@ -39,6 +39,11 @@ revb-synth: revb-sources
 REVB_STAMPS = $(REVB_BUILD)/stamps
 REVB_LOGS   = $(REVB_BUILD)/logs
 
+# Revision B's synthesis runs as 'make synth' with RIM_BUILD in build/revb,
+# where this file's stamp rule also matches its stamp, so the rule is given
+# the synthesis inputs. Without them the stamp hashed nothing and a stale
+# netlist was never made again.
+REVB_STAGE_synth  = $(STAGE_synth)
 REVB_STAGE_eco    = $(STAGE_COMMON) flow/eco_revb.tcl flow/eco_common.tcl flow/parasitics.tcl $(REVB_BUILD)/start.odb $(REVB_BUILD)/start_slow.spef $(REVB_BUILD)/start_fast.spef
 REVB_STAGE_finish = $(STAGE_COMMON) flow/finish.tcl flow/cts_measure.tcl flow/parasitics.tcl $(REVB_BUILD)/eco.odb
 REVB_STAGE_gds    = flow/config.mk flow/finish_gds.py $(REVB_BUILD)/final.def
