@@ -570,15 +570,17 @@ a macro clock net estimated at about 600 um routed at 1,269 um. The
 resizer leaves clock nets alone, so no data repair can mend a clock edge.
 Clock-pin slews are therefore reported after global routing and after
 detailed routing, and a net over its stage's target is mended in the tree.
-A buffer takes the next size up to ``buf_16``. A ``buf_16`` whose loads
-lie together far from it gets a ``buf_16`` repeater halfway to them, and
-one whose loads are spread gets a twin on the same input that takes the
-farther half. The port's first buffer moves beside the pin. Only nets over
-300 um are mended, and the macro tree is left whole because delay cells at
-its root set its lead. The targets are 0.20 ns at the clock tree stage and
-0.22 ns after global routing on their estimates, and 0.23 ns on the
-extraction of the routed rounds, where buffers are only resized. The SRAM
-clock lead and the skew are measured again after each stage.
+A buffer takes the next size up to ``buf_16``, and a ``buf_16`` gets a
+second ``buf_16`` halfway to its farthest load, which takes every load
+nearer to it than to the driver. The port's first buffer moves beside the
+pin. Only nets over 300 um are mended, and the macro tree is left whole
+because delay cells at its root set its lead. The targets are 0.20 ns at
+the clock tree stage and 0.22 ns after global routing on their estimates,
+and 0.23 ns on the extraction of the routed rounds, where buffers are only
+resized. Each stage mends once, because OpenSTA does not bring a session's
+clock slews up to date after that session's own edits, and the next stage
+reads the tree afresh. The SRAM clock lead and the skew are measured again
+after each stage.
 
 6.6 RTL freeze
 --------------

@@ -34,9 +34,12 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,std_cell_
 020b,2026-12-27,70c17be+,fill-trial,-0.035,-0.051,0.028,0,0,4324446,1028175,72652,fill trial on a copy of release 1.1 revision B (run 018 layout) with revision A's Activ fill; bounded timing with fill; density rules met except TM2.c; front-end XOR with 020a empty
 021,2026-12-27,4405ba5,final,0.018,0.000,0.052,0,,4324446,,,revision A rebuilt with the covariance exponent change and the closure against the bounded analysis (working build); figures are the bounded timing with the final fill; unfilled setup +0.198 hold +0.068; revision B and signoff not run
 022a,2026-12-27,f39aaf5,closure,0.266,0.000,0.052,0,,4324446,,,second closure round from run 021's 12_eco (working build r2test): weak drivers without a stronger variant buffered; bounded timing with final fill; unfilled setup +0.502 hold +0.068; density pass; signoff not run
-022b,2026-12-27,f39aaf5,revb-eco,0.267,0.000,0.052,0,,4324446,,,revision B metal-only ECO on 022a (0 cells added, 77 nets rerouted); bounded timing with its fill; density pass; front-end XOR with 022a empty; signoff not run
+022b,2026-12-27,f39aaf5,revb-eco,0.267,0.000,0.052,0,,4324446,,,revision B metal-only ECO on 022a (0 cells added; 77 nets rerouted); bounded timing with its fill; density pass; front-end XOR with 022a empty; signoff not run
 023a,2026-12-27,f39aaf5,record,0.502,0.000,0.068,0,0,4324446,1031130,,recording run of release 1.2 (make signoff --record in a clean clone at 6 threads); final.odb identical to 022a; SIGNOFF PASS 29 checks with lock; filled setup +0.266 hold +0.052; make exit 2 on the undefined fill-checks target; density and XOR passed after the fix
 023b,2026-12-27,f39aaf5,record,0.502,0.000,0.068,0,0,4324446,1031130,,recording run revision B metal-only ECO on 023a; final.odb identical to 022b; 0 cells changed; 154 nets rerouted; SIGNOFF PASS 30 checks with lock and frozen base_layers; filled setup +0.267 hold +0.052
 024a,2026-12-27,d230ef2,release,0.502,0.000,0.068,0,0,4324446,1031130,,release run of release 1.2 (make signoff --release in a clean clone at 6 threads; make exit 0 in 4 h 50 min); final.odb and filled GDS identical to 023a; SIGNOFF PASS 30 checks with lock and record; filled setup +0.266 hold +0.052; density and XOR pass
-024b,2026-12-27,d230ef2,release,0.502,0.000,0.068,0,0,4324446,1031130,,release run revision B metal-only ECO on 024a; final.odb and filled GDS identical to 023b; 0 cells changed; 154 nets rerouted; SIGNOFF PASS 31 checks with lock, record and frozen base_layers; filled setup +0.267 hold +0.052
+024b,2026-12-27,d230ef2,release,0.502,0.000,0.068,0,0,4324446,1031130,,release run revision B metal-only ECO on 024a; final.odb and filled GDS identical to 023b; 0 cells changed; 154 nets rerouted; SIGNOFF PASS 31 checks with lock; record and frozen base_layers; filled setup +0.267 hold +0.052
 025,2026-12-27,72c6f19,trial,,,,,,,,,transition trial on release 1.2's final layouts (run 024): limits 1.0 ns data and 0.25 ns clock path in a copy of the SDC; at slow with fill 968 data pins over 1.0 (slowest 2.463 ns) and 17 clock pins over 0.25 (slowest 0.309 ns); OpenSTA does not apply -clock_path to clock pins; revision B's ECO nets all under 0.9 ns
+026a,2026-12-27,7075bcc+,signoff (stopped in drc),0.595,0.000,0.058,0,,,,,rebuild with the transition limits (working copy; clock tree onwards from 19:14); filled setup +0.426 hold +0.051; 0 data pins over 1.0 ns with fill (slowest 0.887 ns); clock-slew check pass (slowest 0.227 ns); sign-off 26 checks passed and electrical failed on cb0/u_ram/A_DOUT[56] 67.13 fF of 64; drc stopped
+026b,2026-12-27,7075bcc+,signoff (stopped in drc),0.335,0.000,0.058,0,,,,,revision B metal-only ECO on 026a: 0 cells changed; 77 nets rerouted; filled setup +0.222 hold +0.051; 56 gated nets 0.299 ns at most; clock-slew check pass; sign-off 14 checks passed; electrical failed on the base pin; equiv against a stale revision B netlist (stamp rule fixed); drc stopped
+026c,2026-12-27,7075bcc+,final,0.589,0.000,0.056,0,,,,,closure again with macro outputs in the driver step on a copy of 026a's 12_eco.odb (4 threads): 27 cells added; 45 nets rerouted; final layout 0 pins over its limits; filled timing not run
