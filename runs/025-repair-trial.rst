@@ -186,8 +186,9 @@ Notes on the checks
 does not measure"). Given the trial constraints through ``--sdc``, the
 lead check failed for that reason alone. It was run again as its recipe
 runs it, with its default ``constraints/rim.sdc`` (release 1.2's), and
-passed. Both runs read the same leads. The lead check cannot read
-release 1.3's constraints until that refusal is lifted.
+passed. Both runs read the same leads. From commit f736de4 the lead check
+notes such a limit and leaves it to the clock-slew check
+(``scripts/check_clock_slew.py``) in place of refusing it.
 
 ``slew_count.tcl`` gave 968 data pins (slowest 2.463 ns at
 ``u_covariance/excess[0][34]$_DFF_P_/D``) and 16 clock pins (slowest
