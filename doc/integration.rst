@@ -122,6 +122,11 @@ flat.
 
 Release 1.3's views, the SPEF of each corner in both bounds and the Liberty
 models, are rebuilt by its release run and replace those of release 1.2.
+The recording run 027 built them for both revisions and read them back
+(``make views``): three timing models of 512 arc sets and 1,021 arcs each,
+every model written in a session that holds only its own corner, the
+constraints of both modes, and the SPEF of each corner with and without
+fill.
 The clock ports are driven in the block's own timing by a ``buf_4``
 (``set_driving_cell``), which the chip's clock edge must not be slower
 than.

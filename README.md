@@ -91,36 +91,52 @@ networks, at every corner.
   placed beside its second stage (u_bist/u_sync_start's stages stood 670 um
   apart in release 1.2).
 
-Status after run 026 (runs/026-rebuild.rst), a rebuild of both
-revisions with these changes from commit 7075bcc on, run in the working
-copy and stopped during sign-off's `drc`. It is neither a recording run
-nor a release, and release 1.3 is not made.
+Status after run 027 (runs/027-record.rst), the recording run:
+`make signoff SIGNOFF_FLAGS=--record` at commit 1ee6736 on 6 threads, in
+the working copy from the closure on (the earlier stages from run 026).
+It ended with exit status 0, and both sign-off runs ended SIGNOFF PASS
+with the lock compared: `SIGNOFF PASS rim: 29 passed` and `SIGNOFF PASS
+rim_revb: 30 passed` (runs/027-signoff-rim.txt,
+runs/027-signoff-rim_revb.txt), drc with the kit's 862 rules among them.
+Its figures are in runs/signoff.csv. Run 028, the same command in a
+fresh clone with an empty build, made byte-identical final databases and
+filled GDS. Release 1.3 is not made: that is the same command with
+`--release` in a clean clone of the commit that holds this record.
 
-![Revision A of run 026 with its fill, the base closed to the transition limits](runs/026-final.png)
+![Revision A of run 027 with its fill: Metal3 fill in beige under the cells, registers in red, other cells in blue, macros in green, TopMetal1 straps in orange](runs/027-final.png)
 
-| Figure, with fill at slow unless stated | Limit | Revision A | Revision B | Source |
+| Figure (run 027) | Limit | Revision A | Revision B | Source |
 |---|---|---|---|---|
-| Data pins over the limit, slow and fast, func and shift | 0 | 0 | 0 | `make filled-timing` |
-| Slowest data edge | 1.0 ns | 0.887 ns (release 1.2: 2.463 ns) | 0.887 ns | run 026, as run 025 measured |
-| Clock pins over the limit, slow, typical and fast, func and shift | 0 | 0 of 8,737 in each | 0 of 8,737 | `make clock-slew` |
-| Slowest clock-path edge, slow / typical / fast | 0.25 ns | 0.227 / 0.183 / 0.160 ns (release 1.2: 0.309 ns at slow) | the same | `make clock-slew` |
-| Revision B's 56 gated sample nets | 0.9 ns in the base | | 0.299 ns | run 026 |
-| Setup, slow, func | 0 ns or better | +0.426 ns | +0.222 ns | `make filled-timing` |
-| Hold, fast, func and shift | 0 ns or better | +0.051 ns | +0.051 ns | `make filled-timing` |
-| SRAM clock lead; macro hold at fast | 0.70 to 1.30 ns; 0 ns or better | 0.874 to 0.894 ns; +0.145 ns | the same tree | `make filled-timing` |
-| Pins over a capacitance limit | 0 | 1, `cb0/u_ram/A_DOUT[56]` at 67.13 fF against 64 fF | 1, the same | sign-off `electrical`, `make filled-timing` |
-| ECO cells changed | at most 150 | | 0, 77 nets rerouted | `scripts/eco_cell_count.py` |
+| Setup, all corners, func and shift, no fill | 0 ns or better | +0.585 ns (slow, func) | +0.329 ns | sign-off `slack` |
+| Hold, all corners, both modes, no fill | 0 ns or better | +0.056 ns (fast) | +0.056 ns | sign-off `slack` |
+| Setup with fill, slow, func | 0 ns or better | +0.424 ns | +0.218 ns | `make filled-timing` |
+| Hold with fill, fast, func and shift | 0 ns or better | +0.049 ns | +0.049 ns | `make filled-timing` |
+| Data pins over 1.0 ns with fill, slow and fast, func and shift | 0 | 0 | 0 | `make filled-timing`, sign-off `electrical` (no fill) |
+| Slowest data edge with fill, slow | 1.0 ns | 0.874 ns (release 1.2: 2.463 ns) | 0.874 ns | runs/025-trial/trial_case.tcl |
+| Clock pins over 0.25 ns with fill, slow, typical and fast, func and shift | 0 | 0 of 8,737 in each | 0 of 8,737 in each | `make clock-slew` |
+| Slowest clock-path edge with fill, slow / typical / fast | 0.25 ns | 0.227 / 0.183 / 0.160 ns (release 1.2: 0.309 ns at slow) | the same | `make clock-slew` |
+| Pins over Liberty's slew, capacitance or fanout limits | 0 | 0 | 0 | sign-off `electrical`, `make filled-timing` |
+| SRAM clock lead with fill, slow; macro hold at fast | 0.70 to 1.30 ns; 0 ns or better | 0.874 to 0.897 ns; +0.145 ns | 0.874 to 0.898 ns; +0.145 ns | `make filled-timing` |
+| Revision B's 56 gated sample nets with fill, slow | 0.9 ns in the base | | 0.299 ns | runs/025-trial/trial_case.tcl |
+| Activ density | 35% to 55% globally, 25% to 65% per window | 37.74%, windows 31.8% to 39.8% | the same fill | `make density-check` |
+| Metal1 to Metal5 density | 35% to 60% globally, 25% to 75% per window | 38.05% to 43.96%, windows 26.05% to 51.61% | 38.05% to 43.95%, windows 26.01% to 51.61% | `make density-check`, `density-check-revb` |
+| TopMetal1 density | 25% to 70% globally | 29.925% | 29.915% | `make density-check` |
+| Front-end layers of A and B, fill included | identical | | XOR empty on 12 layers | `make gds-xor` |
+| DRC and LVS on the filled GDS | clean, no waiver | 0 violations with the kit's 862 rules; LVS clean | the same | sign-off `drc`, `lvs` |
+| Frozen layout (revision B) | base layers, placement, clock tree, ports, pins, pin order, outline | | pass, no exception | sign-off `frozen` |
+| ECO cells added, moved, resized or removed | at most 150 | | 0 by the project's count and by sign-off's, 150 nets rerouted | `scripts/eco_cell_count.py`, sign-off `frozen`, `goals` |
+| Scan | 8 chains, shift through every chain | 5,523 flip-flops shifted | 5,523 | `scan_shift_sim.py` |
 | Utilization | 52% within 1 point | 51.8% | | `make floorplan-final-check` |
+| Power, workload; static drop | none; at most 3% | 58.84 mW; 0.092% VDD, 0.107% VSS | 58.85 mW; the same | sign-off `power`, `ir` |
+| Cells | about 31,000 (estimate) | 60,058 after synthesis | 60,422 after synthesis | sign-off `size` |
 
-In run 026 revision A passed 26 of sign-off's checks and failed
-`electrical` on the SRAM output above, and revision B passed 14, `frozen`
-among them, and failed `electrical` on the same pin and `equiv` against a
-stale synthesised netlist; `drc` did not finish. Both causes are mended
-in the flow: the closure takes macro outputs into its driver step again
-(on a copy of run 026's layout the final layout then read 0 pins over,
-setup +0.589 ns and hold +0.056 ns without fill), and revision B's
-synthesis stamp now hashes its inputs. Neither fix has run through the
-whole flow.
+Revision B's setup is 0.206 ns below revision A's with fill. Its worst
+path runs from `u_sequencer/projection_slot` through the projection's
+decoder to `u_projection/ecc_double`. Revision B's ECO joins the base's
+flag register `u_projection/sample_uncorrectable` to the decoder's
+double-error net, driven by a `nor2b_1`, which then carries 34.5 fF
+over 170 um; that one net and the gate after it cost 0.326 ns on the
+path (runs/027-record.rst). The target is met.
 
 ## Earlier releases
 
@@ -153,24 +169,26 @@ plan, section 3.1).
 
 Open:
 
-- Release 1.3 is not made. The next steps are a recording run of the
-  whole flow with the two fixes above (`make signoff
-  SIGNOFF_FLAGS=--record`), then the release from a clean checkout.
-  Run 026 did not reach the density runs, the XOR, the views or a verdict
-  of `drc`.
+- Release 1.3 is not made. Its figures are recorded (run 027, both
+  revisions SIGNOFF PASS); the release is `make signoff
+  SIGNOFF_FLAGS=--release` in a clean clone of the commit that holds that
+  record, about five hours on 6 threads.
 - Sign-off's `electrical` does not apply the SDC's `-clock_path` limit to
-  clock pins (OpenSTA's check leaves them out). signoff/pending holds it as
+  clock pins (OpenSTA's check leaves them out; tried again with signoff
+  1.6d before run 027, with the same result). signoff/pending holds it as
   a `tool:` row under the project key `electrical-clock-path`, and the
   clock-slew check stands in.
-- Hold at fast keeps little more than the repair's 0.05 ns margin: +0.051
-  ns with fill in run 026, +0.052 ns in release 1.2, mostly on scan hops
+- Hold at fast keeps little more than the repair's 0.05 ns margin: +0.049
+  ns with fill in run 027, +0.052 ns in release 1.2, mostly on scan hops
   between gated branches.
-- Revision B's setup with fill is +0.222 ns in run 026, 0.204 ns below
-  revision A's, where release 1.2 lost 0.001 ns. Its paths were not read.
+- Revision B's setup with fill is +0.218 ns in run 027, 0.206 ns below
+  revision A's, from the ECO's second load on the decoder's double-error
+  net (above). A stronger driver for that net in the base is not made.
 - The clock tree stage's mends act on the slews of the session, which are
   not up to date for nets that the same session edited, so a stage mends
-  once. The tree is under 0.25 ns at every stage of run 026, and four
-  nets lie between 0.20 and 0.227 ns.
+  once. The tree is under 0.25 ns at every stage of runs 026 and 027, and
+  four nets of the final layout lie between 0.20 ns (the build target) and
+  0.227 ns at slow.
 - The mutant `u_cdc_dsp.settle_count[1]` stuck at 1 survives the block's
   bench, which sign-off's `mutants` check runs (29 of 30 caught). The unit
   bench `cdc_dsp_settle_tb` (`make unit`, run by CI) catches it
