@@ -142,10 +142,39 @@ XOR self-test and XOR                       02:09:46
 Views of both revisions                     02:19:14   
 ==========================================  =========  =========
 
-Run 028 reached revision A's filled GDS at 01:44:41, 2 h 28 min after its
-start (detailed routing 00:27:12, routed rounds 00:58:00, closure
-01:37:03), and revision B's at 02:10:09. Both runs shared the machine's
-15 cores for all of that time.
+Run 028, from a fresh clone with an empty build, ended at 03:50:58 with
+make's exit status 0, 4 h 34 min after its start, with both sign-off runs
+SIGNOFF PASS (29 and 30 checks, the lock compared), every project check
+passing, ``DENSITY PASS`` for both revisions and the XOR empty on 12
+front-end layers. The runs/signoff.csv that it wrote is byte-identical to
+run 027's, and so are revision B's filled GDS files
+(``b09fca2b3240875f93cbcb59f74fccb1``). Its stages (UTC):
+
+==========================================  =========  =========
+Stage                                       End        Minutes
+==========================================  =========  =========
+Synthesis                                   23:19:04   2.4
+Floorplan to detailed placement             23:27:02   8.0
+Clock tree                                  23:31:01   4.0
+Global route with repair                    23:45:27   14.4
+Detailed route                              00:27:12   41.8
+Routed repair, round 1 (11_eco)             00:42:07   14.9
+Routed repair, round 2 (12_eco)             00:58:00   15.9
+Closure with its fill and extraction        01:37:03   39.1
+Final database, GDS, fill and filled GDS    01:44:41   7.6
+Revision B synthesis, ECO and final GDS     02:05:55   21.2
+Revision B fill and filled GDS              02:10:09   4.2
+Revision A checks, clock-slew check         02:40:02   
+Revision B checks, clock-slew check         02:58:14   
+Revision A sign-off (from 01:44:41)         03:13:10   88.5
+Revision B sign-off (from 02:10:09)         03:29:51   79.7
+Density self-test, density A and B          03:39:31   
+XOR self-test and XOR                       03:41:44   
+Views of both revisions                     03:49:21   
+==========================================  =========  =========
+
+Revision A reached its filled GDS in 2 h 28 min. Both runs shared the
+machine's 15 cores until 02:20, when run 027 ended.
 
 Open
 ----

@@ -45,3 +45,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,std_cell_
 026c,2026-12-27,7075bcc+,final,0.589,0.000,0.056,0,,,,,closure again with macro outputs in the driver step on a copy of 026a's 12_eco.odb (4 threads): 27 cells added; 45 nets rerouted; final layout 0 pins over its limits; filled timing not run
 027a,2026-12-28,1ee6736,record,0.585,0.000,0.056,0,0,4324446,1034720,,recording run of release 1.3 in the working copy (closure onwards; earlier stages from run 026); SIGNOFF PASS 29 checks with lock; figures written to runs/signoff.csv; filled setup +0.424 hold +0.049; 0 data pins over 1.0 ns with fill (slowest 0.874 ns); clock-slew pass (slowest 0.227 ns); closure 27 cells added 45 nets rerouted
 027b,2026-12-28,1ee6736,record,0.329,0.000,0.056,0,0,4324446,1034720,,revision B of 027a: SIGNOFF PASS 30 checks with lock; 0 of 150 cells changed; 150 nets rerouted (sign-off); filled setup +0.218 (ECO load on u_projection/double_error) hold +0.049; 56 gated nets 0.299 ns at most
+028a,2026-12-28,1ee6736,record,0.585,0.000,0.056,0,0,4324446,1034720,,the same recording command as 027 in a fresh clone with an empty build: exit 0 after 4 h 34 min; SIGNOFF PASS 29 checks with lock; runs/signoff.csv written byte-identical to 027's; final.odb and filled GDS identical to 027a
+028b,2026-12-28,1ee6736,record,0.329,0.000,0.056,0,0,4324446,1034720,,revision B of 028a: SIGNOFF PASS 30 checks with lock; final.odb and filled GDS identical to 027b; density pass; XOR empty on 12 layers

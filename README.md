@@ -99,8 +99,9 @@ with the lock compared: `SIGNOFF PASS rim: 29 passed` and `SIGNOFF PASS
 rim_revb: 30 passed` (runs/027-signoff-rim.txt,
 runs/027-signoff-rim_revb.txt), drc with the kit's 862 rules among them.
 Its figures are in runs/signoff.csv. Run 028, the same command in a
-fresh clone with an empty build, made byte-identical final databases and
-filled GDS. Release 1.3 is not made: that is the same command with
+fresh clone with an empty build, ended with exit status 0 after 4 h 34
+min, both revisions SIGNOFF PASS, and made byte-identical final databases,
+filled GDS files and runs/signoff.csv. Release 1.3 is not made: that is the same command with
 `--release` in a clean clone of the commit that holds this record.
 
 ![Revision A of run 027 with its fill: Metal3 fill in beige under the cells, registers in red, other cells in blue, macros in green, TopMetal1 straps in orange](runs/027-final.png)
