@@ -180,6 +180,7 @@ module rim (
     logic         word_cancel_enable;
     logic [15:0]  word_threshold;
     logic         word_bist_request;
+    logic         word_snapshot_taken;
     logic [15:0]  snapshot_bin_count;
     logic [15:0]  snapshot_cancel_count;
     logic [15:0]  snapshot_ecc_corrected;
@@ -922,6 +923,7 @@ module rim (
         .word_cancel_enable      (word_cancel_enable),
         .word_threshold          (word_threshold),
         .word_bist_request       (word_bist_request),
+        .word_snapshot_taken     (word_snapshot_taken),
         .snapshot_bin_count      (snapshot_bin_count),
         .snapshot_cancel_count   (snapshot_cancel_count),
         .snapshot_ecc_corrected  (snapshot_ecc_corrected),
@@ -973,6 +975,7 @@ module rim (
         .word_cancel_enable      (word_cancel_enable),
         .word_threshold          (word_threshold),
         .word_bist_request       (word_bist_request),
+        .word_snapshot_taken     (word_snapshot_taken),
         .snapshot_bin_count      (snapshot_bin_count),
         .snapshot_cancel_count   (snapshot_cancel_count),
         .snapshot_ecc_corrected  (snapshot_ecc_corrected),

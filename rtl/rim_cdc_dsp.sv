@@ -12,6 +12,7 @@ module rim_cdc_dsp (
     input  logic        word_cancel_enable,
     input  logic [15:0] word_threshold,
     input  logic        word_bist_request,
+    input  logic        word_snapshot_taken,
 
     output logic [15:0] snapshot_bin_count,
     output logic [15:0] snapshot_cancel_count,
@@ -47,6 +48,8 @@ module rim_cdc_dsp (
     logic [1:0]  settle_count;
     logic        capture;
     logic        fresh;
+    logic        fresh_kept;
+    logic        captured;
 
     logic [15:0] bin_count;
     logic [15:0] cancel_count;
@@ -80,10 +83,18 @@ module rim_cdc_dsp (
 
     assign capture = request_seen & ~acknowledge & (settle_count == 2'd3);
 
+    // Snapshots are fresh, counting from zero since the reset, until a round
+    // confirms that the hclk side took one of them: its word says that it
+    // took the snapshot of the round before, and that round's capture came
+    // after the reset. A snapshot lost to hresetn before the hclk side took
+    // it therefore leaves the next one fresh.
+    assign fresh_kept = fresh & ~(word_snapshot_taken & captured);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             acknowledge   <= 1'b0;
             fresh         <= 1'b1;
+            captured      <= 1'b0;
             cancel_enable <= 1'b1;
             threshold     <= 16'hC000;
             bist_request  <= 1'b0;
@@ -92,7 +103,8 @@ module rim_cdc_dsp (
 
             if (capture) begin
                 acknowledge   <= 1'b1;
-                fresh         <= 1'b0;
+                fresh         <= fresh_kept;
+                captured      <= 1'b1;
                 cancel_enable <= word_cancel_enable;
                 threshold     <= word_threshold;
             end else if (!request_seen) begin
@@ -115,7 +127,7 @@ module rim_cdc_dsp (
             snapshot_bist_fail_mask <= bist_fail_mask;
             snapshot_bist_refused   <= bist_refused_count;
             snapshot_bist_runs      <= bist_runs;
-            snapshot_fresh          <= fresh;
+            snapshot_fresh          <= fresh_kept;
         end
     end
 

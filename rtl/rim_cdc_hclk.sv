@@ -32,6 +32,7 @@ module rim_cdc_hclk (
     output logic        word_cancel_enable,
     output logic [15:0] word_threshold,
     output logic        word_bist_request,
+    output logic        word_snapshot_taken,
 
     input  logic [15:0] snapshot_bin_count,
     input  logic [15:0] snapshot_cancel_count,
@@ -55,9 +56,16 @@ module rim_cdc_hclk (
     logic       write_in_round;
     logic       bist_pending;
     logic       snapshot_valid;
-    logic [1:0] bist_runs;
     logic [5:0] changed;
     logic [5:0] nonzero;
+
+    // Copy of the counts of the last snapshot taken, kept through hresetn
+    logic [15:0] last_bin_count;
+    logic [15:0] last_ecc_corrected;
+    logic [15:0] last_ecc_double;
+    logic [15:0] last_framing_count;
+    logic [1:0]  last_bist_runs;
+    logic [7:0]  last_bist_refused;
 
     // ------------------------------------------------------------------------
     // Synchronizers
@@ -135,12 +143,14 @@ module rim_cdc_hclk (
     assign config_busy = (write_waiting | write_in_round) & ~dsp_reset_seen;
 
     // The word has no reset, so it stays stable for the clk_dsp side even
-    // when hresetn cuts the request short.
+    // when hresetn cuts the request short. word_snapshot_taken tells the
+    // clk_dsp side that the snapshot of the previous round was taken here.
     always_ff @(posedge hclk) begin
         if (round_start) begin
-            word_cancel_enable <= cancel_enable;
-            word_threshold     <= threshold;
-            word_bist_request  <= bist_pending;
+            word_cancel_enable  <= cancel_enable;
+            word_threshold      <= threshold;
+            word_bist_request   <= bist_pending;
+            word_snapshot_taken <= snapshot_valid;
         end
     end
 
@@ -148,12 +158,20 @@ module rim_cdc_hclk (
     // Snapshot and events
     // ------------------------------------------------------------------------
 
-    assign changed[0] = snapshot_bin_count != bin_count;
-    assign changed[1] = snapshot_ecc_corrected != ecc_corrected_count;
-    assign changed[2] = snapshot_ecc_double != ecc_double_count;
-    assign changed[3] = snapshot_framing_count != framing_count;
-    assign changed[4] = snapshot_bist_runs != bist_runs;
-    assign changed[5] = snapshot_bist_refused != bist_refused_count;
+    // Each count is compared with the copy of the last snapshot taken, which
+    // hresetn does not clear, so an event counted around that reset is seen
+    // by the first round after it. A fresh snapshot, the first that this
+    // side takes after a clk_dsp reset, counts from zero: its nonzero counts
+    // are events, and the drop to zero sets none. The copy has no reset; the
+    // clk_dsp side marks its snapshots fresh until a round has confirmed one
+    // taken, so after both resets at power-up the copy is loaded before it
+    // is compared.
+    assign changed[0] = snapshot_bin_count != last_bin_count;
+    assign changed[1] = snapshot_ecc_corrected != last_ecc_corrected;
+    assign changed[2] = snapshot_ecc_double != last_ecc_double;
+    assign changed[3] = snapshot_framing_count != last_framing_count;
+    assign changed[4] = snapshot_bist_runs != last_bist_runs;
+    assign changed[5] = snapshot_bist_refused != last_bist_refused;
 
     assign nonzero[0] = snapshot_bin_count != 16'd0;
     assign nonzero[1] = snapshot_ecc_corrected != 16'd0;
@@ -162,9 +180,19 @@ module rim_cdc_hclk (
     assign nonzero[4] = snapshot_bist_runs != 2'd0;
     assign nonzero[5] = snapshot_bist_refused != 8'd0;
 
-    // The first snapshot after hresetn sets no event, since nothing is known
-    // of the counts before it. The first one after a clk_dsp reset counts
-    // from zero, so its drop to zero sets no event.
+    always_ff @(posedge hclk) begin
+        if (round_end) begin
+            last_bin_count     <= snapshot_bin_count;
+            last_ecc_corrected <= snapshot_ecc_corrected;
+            last_ecc_double    <= snapshot_ecc_double;
+            last_framing_count <= snapshot_framing_count;
+            last_bist_runs     <= snapshot_bist_runs;
+            last_bist_refused  <= snapshot_bist_refused;
+        end
+    end
+
+    // The registers read through AHB hold their reset values until the
+    // first round after hresetn.
     always_ff @(posedge hclk or negedge hresetn) begin
         if (!hresetn) begin
             snapshot_valid      <= 1'b0;
@@ -178,7 +206,6 @@ module rim_cdc_hclk (
             bist_fail           <= 1'b0;
             bist_fail_mask      <= 8'd0;
             bist_refused_count  <= 8'd0;
-            bist_runs           <= 2'd0;
         end else begin
             status_events <= 6'd0;
 
@@ -193,11 +220,8 @@ module rim_cdc_hclk (
                 bist_fail           <= snapshot_bist_fail;
                 bist_fail_mask      <= snapshot_bist_fail_mask;
                 bist_refused_count  <= snapshot_bist_refused;
-                bist_runs           <= snapshot_bist_runs;
 
-                if (!snapshot_valid) begin
-                    status_events <= 6'd0;
-                end else if (snapshot_fresh) begin
+                if (snapshot_fresh) begin
                     status_events <= nonzero;
                 end else begin
                     status_events <= changed;

@@ -86,7 +86,7 @@ reason = "four-phase request and acknowledge of the configuration round"
 
 [[crossing]]
 scheme   = "qualified"
-from     = ["u_cdc_hclk.word_threshold", "u_cdc_hclk.word_cancel_enable", "u_cdc_hclk.word_bist_request"]
+from     = ["u_cdc_hclk.word_threshold", "u_cdc_hclk.word_cancel_enable", "u_cdc_hclk.word_bist_request", "u_cdc_hclk.word_snapshot_taken"]
 gated_by = ["u_cdc_dsp.u_sync_request.stage1"]
 reason   = "configuration word held while the request is high, captured on the synchronized request"
 

@@ -27,6 +27,7 @@ module cdc_dsp_settle_tb;
         .word_cancel_enable      (1'b0),
         .word_threshold          (word_threshold),
         .word_bist_request       (1'b0),
+        .word_snapshot_taken     (1'b0),
         .snapshot_bin_count      (),
         .snapshot_cancel_count   (),
         .snapshot_ecc_corrected  (),
