@@ -7,8 +7,9 @@
 UNIT_BUILD = build/unit
 
 # RTL files of each bench
-UNIT_RTL_cdc_dsp_settle = rtl/rim_cdc_dsp.sv rtl/rim_sync2.sv
-UNIT_RTL_ahb_status     = rtl/rim_ahb_regs.sv
+UNIT_RTL_cdc_dsp_settle     = rtl/rim_cdc_dsp.sv rtl/rim_sync2.sv
+UNIT_RTL_ahb_status         = rtl/rim_ahb_regs.sv
+UNIT_RTL_status_after_reset = rtl/rim_ahb_regs.sv rtl/rim_cdc_hclk.sv rtl/rim_cdc_dsp.sv rtl/rim_sync2.sv
 
 .PHONY: unit unit-selftest
 
@@ -17,12 +18,15 @@ UNIT_RUN = tests/unit/run_unit.sh
 unit:
 	$(UNIT_RUN) cdc_dsp_settle $(UNIT_BUILD) $(UNIT_RTL_cdc_dsp_settle)
 	$(UNIT_RUN) ahb_status $(UNIT_BUILD) $(UNIT_RTL_ahb_status)
+	$(UNIT_RUN) status_after_reset $(UNIT_BUILD) $(UNIT_RTL_status_after_reset)
 
 # Each bench must fail on the mutant it was written for. Each mutant is made
 # by sed from the RTL, and the edit must change the expected number of lines,
 # so that an edit that no longer matches cannot pass as a killed mutant.
 #   settle_count[1] stuck at 1 (the mutant that survives the block's bench)
 #   a STATUS clear that wins over its event in the same cycle
+#   the first round after hresetn setting no STATUS bit
+#   snapshots no longer fresh after the first capture, taken or not
 UNIT_MUTANTS = $(UNIT_BUILD)/mutants
 
 unit-selftest:
@@ -39,4 +43,18 @@ unit-selftest:
 	test "$$(diff rtl/rim_ahb_regs.sv $(UNIT_MUTANTS)/rim_ahb_regs.sv | grep -c '^>')" = 1
 	! $(UNIT_RUN) ahb_status $(UNIT_MUTANTS) $(UNIT_MUTANTS)/rim_ahb_regs.sv
 	grep -q "^FAIL bit 0 written 1 in its event's cycle" $(UNIT_MUTANTS)/ahb_status.log
+	mkdir -p $(UNIT_MUTANTS)/old_first_round
+	sed -e 's/^                if (snapshot_fresh) begin$$/                if (!snapshot_valid) begin status_events <= 6'"'"'d0; end else if (snapshot_fresh) begin/' \
+	    rtl/rim_cdc_hclk.sv > $(UNIT_MUTANTS)/old_first_round/rim_cdc_hclk.sv
+	test "$$(diff rtl/rim_cdc_hclk.sv $(UNIT_MUTANTS)/old_first_round/rim_cdc_hclk.sv | grep -c '^>')" = 1
+	! $(UNIT_RUN) status_after_reset $(UNIT_MUTANTS)/old_first_round \
+	    rtl/rim_ahb_regs.sv $(UNIT_MUTANTS)/old_first_round/rim_cdc_hclk.sv rtl/rim_cdc_dsp.sv rtl/rim_sync2.sv
+	grep -q '^FAIL hresetn alone, BIN_DONE event 0 cycles after hresetn' $(UNIT_MUTANTS)/old_first_round/status_after_reset.log
+	mkdir -p $(UNIT_MUTANTS)/unconfirmed_fresh
+	sed -e 's/assign fresh_kept = fresh & ~(word_snapshot_taken & captured);/assign fresh_kept = fresh \& ~captured;/' \
+	    rtl/rim_cdc_dsp.sv > $(UNIT_MUTANTS)/unconfirmed_fresh/rim_cdc_dsp.sv
+	test "$$(diff rtl/rim_cdc_dsp.sv $(UNIT_MUTANTS)/unconfirmed_fresh/rim_cdc_dsp.sv | grep -c '^>')" = 1
+	! $(UNIT_RUN) status_after_reset $(UNIT_MUTANTS)/unconfirmed_fresh \
+	    rtl/rim_ahb_regs.sv rtl/rim_cdc_hclk.sv $(UNIT_MUTANTS)/unconfirmed_fresh/rim_cdc_dsp.sv rtl/rim_sync2.sv
+	grep -q '^FAIL resets in sequence' $(UNIT_MUTANTS)/unconfirmed_fresh/status_after_reset.log
 	@echo "unit-selftest: each unit bench failed on its mutant, as it must"
