@@ -78,7 +78,9 @@ released synchronously to ``hclk`` by the AHB-Lite fabric, since the block
 uses it without a synchronizer. ``rst_dsp_n`` may be released at any time.
 The minimum low time is 2 clk_dsp cycles (16.7 ns) for ``rst_dsp_n`` and
 1 hclk cycle (10 ns) for ``hresetn`` (interface specification, section 5).
-``bist_start`` may come from any clock domain or a pad.
+``bist_start`` may come from any clock domain or a pad. It must stay high for
+at least two clk_dsp periods (16.7 ns), and low as long before its next
+rising edge. A shorter pulse may be missed.
 
 4 Timing budgets
 ================

@@ -63,9 +63,11 @@ One input beat carries one chirp of four channels. A bin is 256 beats, and
 2.1 Beat rate and admission
 ---------------------------
 
-``s_axis_tready`` is a register output. After each transferred beat it is
-low for at least 7 cycles, so at most one beat is taken in every 8 cycles.
-After the last beat of a bin it is low for at least 15 cycles. When the
+``s_axis_tready`` is a register output. After any transferred beat with
+``s_axis_tlast`` high, whether it ends a bin, cuts one short or ends a
+discard, it is low for exactly 15 cycles. After any other beat it is low for
+exactly 7, so at most one beat is taken in every 8 cycles. Only the admission
+of beat 255, a BIST run or a reset hold it low longer. When the
 ingress waits for beat 255 of a bin, ``s_axis_tready`` stays low until the
 admission conditions of the specification (section 4.1) hold, whatever the
 value of ``s_axis_tlast``, and rises within 3 cycles once they do. During the memory BIST and while ``rst_dsp_n`` is
@@ -83,9 +85,11 @@ Two framing errors are handled as follows.
   and including the next beat with ``s_axis_tlast`` high is discarded, and
   FRAMING_COUNT increments once.
 
-Discarded beats are taken at the normal rate. Only the bin in which the error
-occurs is lost, so a DMA that resumes mid-bin after a datapath reset loses
-one bin and stays aligned.
+Discarded beats are taken at the normal rate. An early ``s_axis_tlast``
+loses only the bin in which it occurs, so a DMA that resumes mid-bin after a
+datapath reset loses one bin and stays aligned. A missing ``s_axis_tlast``
+also loses the beats up to the next ``s_axis_tlast``, which is the whole next
+bin when only the flag was missing.
 
 3 Output stream
 ===============
@@ -102,9 +106,11 @@ beat is offered in every cycle while ``m_axis_tready`` is high. The data and
 TUSER of a beat hold while ``m_axis_tvalid`` is high and ``m_axis_tready`` is
 low.
 
-Backpressure keeps the constant latency while ``m_axis_tready`` is low for at
-most 3,500 cycles in total during one range bin's output. Beyond that no
-data is lost, and later bins are delayed (specification, section 4.4).
+The rate of one bin per 4,400 cycles holds while ``m_axis_tready`` is low
+for at most 2,896 cycles during each bin's output. Up to 3,500 the latency
+stays constant, but the admission of later bins waits, so ``s_axis_tready``
+is held low longer. Beyond 3,500 no data is lost, and later bins are delayed
+(specification, section 4.4).
 
 3.1 Uncorrectable chirp-buffer words
 ------------------------------------
@@ -137,7 +143,8 @@ section 8.
 
 The registers are 32 bits wide at word addresses in a 4 kB window. Only
 word transfers (``hsize`` = 2) write. A read of any size returns the word.
-Unlisted addresses read as 0 and ignore writes. Every transfer gets an OKAY
+Unlisted addresses read as 0 and ignore writes. BIST_CONTROL and the unused
+bits of every register read as 0. Every transfer gets an OKAY
 response. Reads have no wait states.
 
 The register map is listed below.
@@ -152,8 +159,10 @@ Offset   Name              Access  Reset        Contents
 0x00C    BIST_CONTROL      WO      0x00000000   bit 0 START, write 1 to request a BIST run
 0x010    STATUS            W1C     0x00000000   sticky event bits, listed below
 0x014    IRQ_ENABLE        RW      0x00000000   one enable for each STATUS bit
-0x018    BIN_COUNT         RO      0x00000000   bits 15:0 range bins output, wrapping
-0x01C    CANCEL_COUNT      RO      0x00000000   bits 15:0 range bins cancelled, wrapping
+0x018    BIN_COUNT         RO      0x00000000   bits 15:0 range bins output, wrapping, counted when
+                                                the bin's last output beat is transferred
+0x01C    CANCEL_COUNT      RO      0x00000000   bits 15:0 range bins cancelled, wrapping, counted
+                                                when the bin's last output beat is transferred
 0x020    ECC_COUNT         RO      0x00000000   bits 15:0 corrected words, bits 31:16 uncorrectable
                                                 words, each wrapping
 0x024    FRAMING_COUNT     RO      0x00000000   bits 15:0 framing errors, wrapping
@@ -232,7 +241,9 @@ hresetn        Every hclk register returns to its reset value, STATUS is cleared
                ``irq`` goes low. A transfer in progress is abandoned. The datapath
                goes on, and the reset values of CONTROL and THRESHOLD reach it by
                the first round after the reset. Bins whose last beat comes before
-               that use the previous values.
+               that use the previous values. An event that the datapath counts
+               after ``hresetn`` rises sets its STATUS bit. The counts that the
+               first round after the reset brings in set no bit by themselves.
 =============  ======================================================================
 
 The minimum low time is 2 clk_dsp cycles (16.7 ns) for ``rst_dsp_n`` and
@@ -240,9 +251,9 @@ The minimum low time is 2 clk_dsp cycles (16.7 ns) for ``rst_dsp_n`` and
 reset at any point of a round, so no longer reset is needed for it. Each
 side starts a round only once it sees the other side's signal low.
 
-After ``rst_dsp_n`` rises, ``s_axis_tready`` may rise after 3 clk_dsp cycles.
-A beat offered from the first cycle after the reset is taken once
-``s_axis_tready`` is high, and none is lost. A transfer whose address phase is
+After ``rst_dsp_n`` rises, ``s_axis_tready`` is high at the 4th or 5th
+clk_dsp edge, where a beat offered from the first cycle is taken, unless a
+BIST run starts (section 6). A transfer whose address phase is
 in the first hclk cycle after ``hresetn`` rises is taken.
 
 6 Memory BIST
@@ -250,19 +261,28 @@ in the first hclk cycle after ``hresetn`` rises is taken.
 
 A BIST run tests all eight macros in parallel with March C- through their
 own BIST ports. It is requested by a rising edge of ``bist_start``, which is
-synchronized inside, or by writing 1 to BIST_CONTROL.START.
+synchronized inside, or by writing 1 to BIST_CONTROL.START. ``bist_start``
+must stay high for at least two clk_dsp periods (16.7 ns), and low as long
+before its next rising edge. A shorter pulse may be missed, and a missed
+start changes nothing, so ``bist_done`` and BIST_RESULT still show the
+previous run's result. A ``bist_start`` that is high when ``rst_dsp_n``
+rises counts as a rising edge.
 
 A request is accepted only when the datapath is idle, that is with no bin in
 flight from its last input beat to its last output beat, no partial bin in
-the ingress and no run in progress. An accepted request holds
+the ingress, no discard after a missing ``s_axis_tlast`` in progress and no
+run in progress. An accepted request holds
 ``s_axis_tready`` low, lowers ``bist_done``, runs for about 5,130 cycles,
 then raises ``bist_done`` with ``bist_fail`` and BIST_RESULT set from the
-result, and releases the input. A request that is not accepted changes
+result, and releases the input in the cycle after ``bist_done`` rises. A
+request that is not accepted changes
 nothing but the refused count and STATUS.BIST_REFUSED.
 
 MEN and BIST_MEN of every macro are low around every change of BIST_EN, as
 the macro datasheets require. Where a macro first samples the new BIST_EN
-at clock edge k, both are low at edges k-2 to k+1. A run
+at clock edge k, both are low at edges k-2 to k+1. The exception is
+``rst_dsp_n`` falling during a run. It clears BIST_EN with the enables at
+once, the run is lost, and the contents that it leaves are not read. A run
 leaves the macros' contents undefined, which no later bin reads.
 
 7 Test mode
@@ -295,6 +315,9 @@ rst_dsp_n during a configuration round       the round restarts from the clk_dsp
                                              the datapath by the next completed round
 hresetn during a round                       the hclk side starts again once the clk_dsp side's
                                              acknowledge is low
+BIST start by pin and by register together   one request when both reach the datapath in the same
+                                             clk_dsp cycle. Otherwise the later start is refused
+                                             while the first is taken or runs
 Both ports of an FFT bank                    port A reads, port B writes, never one address in a cycle
 Both ports of a spectrum macro               both write during the last FFT stage or both read during
                                              output, never both in one cycle

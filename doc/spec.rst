@@ -347,9 +347,13 @@ at 4,096 butterfly cycles and 4,200 with its pipeline.
 -----------------------
 
 At the sustained rate the egress has 3,776 cycles, from the bin's first
-output beat, to read the bin before the next bin's last FFT stage. The output
-keeps the constant latency while ``m_axis_tready`` is low for at most 3,500
-cycles in total during one bin's output. Longer backpressure stalls the FFT
+output beat, to read the bin before the next bin's last FFT stage. The
+admission rule of section 4.1 makes beat 255 of bin k wait until the egress
+has read bin k-2, which leaves 8,800 - 5,648 - 256 = 2,896 stall cycles a
+bin at the sustained rate. The rate of one bin per 4,400 cycles holds while
+``m_axis_tready`` is low for at most 2,896 cycles during each bin's output.
+Up to 3,500 the latency stays constant, but the admission of later bins
+waits, so ``s_axis_tready`` is held low longer. Longer backpressure stalls the FFT
 before its last stage and then the admission of later bins. No data is lost,
 but the latency of the bins that are delayed grows. Bins admitted after the
 stall ends have the constant latency again.

@@ -26,7 +26,12 @@ chirp-buffer errors from a list that the bench sets at run time, and flag
 two accesses to one address on the two ports of a macro in one cycle and any
 access from two edges before to one edge after a BIST_EN change. Every write
 that reaches a chirp-buffer macro passes through the error injection, which
-also counts it for the bench. The bench names no signal inside the block, so
+also counts it for the bench. The BIST_EN check is switched off from every
+datapath reset until four clk_dsp edges after its release, when the models'
+record of the last edges has refilled. A ``rst_dsp_n`` that falls during a
+run clears BIST_EN with the enables at once, so the run is lost, and every
+macro is written before it is read after the reset (interface specification,
+section 6). The bench names no signal inside the block, so
 it runs unchanged on the netlists, where the same models stand.
 
 2 Bench runs
@@ -211,12 +216,12 @@ A unit bench catches it instead (section 3.1).
 3.1 Unit benches
 ----------------
 
-Two unit benches in ``tests/unit`` check behaviour that the ports cannot
-show; ``make unit`` runs them in Icarus Verilog on the units' RTL, and CI
+Three unit benches in ``tests/unit`` check behaviour that the ports cannot
+show. ``make unit`` runs them in Icarus Verilog on the units' RTL, and CI
 runs them. Each passes only with its PASS line, no FAIL line and a zero exit
 status. ``make unit-selftest`` makes each one's mutant from the RTL with
 sed (the edit must change the stated number of lines) and requires the bench
-to fail on it with the stated first failure.
+to fail on it with the stated first failure. The benches are listed below.
 
 ================================  ===========================================  ====================================
 Bench                             Checks                                       Mutant and its first failure
@@ -237,6 +242,17 @@ Bench                             Checks                                       M
                                   a clear of one bit with another's event;
                                   read back over AHB, ``irq`` with every
                                   enable set
+``status_after_reset_tb``         ``rim_ahb_regs``, ``rim_cdc_hclk`` and       first round after ``hresetn`` sets
+                                  ``rim_cdc_dsp`` in 1,632 cases: power-up     no bit: BIN_DONE lost for an event
+                                  in both release orders, ``hresetn`` alone    0 cycles after ``hresetn``;
+                                  at 20 points of a round, both resets         snapshots not fresh after the
+                                  together in four release orders, and         first capture, taken or not: a
+                                  ``hresetn`` 0 to 60 cycles after a           case of resets in sequence fails
+                                  datapath reset, each with one event of
+                                  each kind 0 to 29 hclk cycles after
+                                  ``hresetn`` rises; a datapath reset
+                                  alone. STATUS must read exactly the
+                                  event's bit, with ``irq`` and the counts
 ================================  ===========================================  ====================================
 
 The settle wait is the RTL's margin rather than a requirement at the ports,
@@ -275,8 +291,9 @@ The following weaknesses were found by the model's checks and by reading the
 design. They are listed here and not fixed.
 
 - The FFT's twiddle product rounds toward minus infinity (specification,
-  section 2.8). The bias grows over the stages to about 52 output LSBs at a
-  block exponent of 0 (the orthogonal case) and 24 at an exponent of 2.
+  section 2.8). The bias grows over the stages to about 89 output LSBs in
+  magnitude (63 in each part) at Doppler bin 1 at a block exponent of 0,
+  and 25 at an exponent of 2.
   Rounding to nearest would remove it at the cost of one constant in each
   product sum.
 - The start vector of the power iteration is only guaranteed when the
