@@ -179,8 +179,8 @@ so TUSER reloads in every cycle of a bin's output. It changes only where
 the next bin's FFT ends before the last beat has left, which needs
 backpressure beyond the specification's limit.
 
-The one survivor of the last run is listed below with the reason that no
-short test catches it.
+The two survivors of the last run are listed below with the reason that no
+check at the ports catches them.
 
 =============================================  ===================================================
 Survivor                                       Reason
@@ -188,6 +188,11 @@ Survivor                                       Reason
 ``u_cdc_dsp.settle_count[1]`` stuck at 1       shortens the clk_dsp side's settle wait after a
                                                reset, which has no effect at the ports at the
                                                specified clocks (below)
+``u_cdc_hclk.round_end`` stuck at 1 in the     loads FRAMING_COUNT from the held snapshot in every
+load of ``framing_count``                      cycle instead of at the end of a round, so after
+                                               ``hresetn`` it shows the previous count instead of
+                                               0 until the first round; the block's bench reads the
+                                               counters after a reset only once they have settled
 =============================================  ===================================================
 
 The ``settle_count`` survivor was run on a copy of the RTL with the bit
@@ -211,7 +216,7 @@ its cycle, so no check at the ports can tell the two apart. The wait stays
 in the RTL as margin, and the survivor stays listed for the block's bench,
 which sign-off's ``mutants`` check runs.
 
-A unit bench catches it instead (section 3.1).
+Unit benches catch both instead (section 3.1).
 
 3.1 Unit benches
 ----------------
@@ -243,16 +248,18 @@ Bench                             Checks                                       M
                                   read back over AHB, ``irq`` with every
                                   enable set
 ``status_after_reset_tb``         ``rim_ahb_regs``, ``rim_cdc_hclk`` and       first round after ``hresetn`` sets
-                                  ``rim_cdc_dsp`` in 1,632 cases: power-up     no bit: BIN_DONE lost for an event
+                                  ``rim_cdc_dsp`` in 1,652 cases: power-up     no bit: BIN_DONE lost for an event
                                   in both release orders, ``hresetn`` alone    0 cycles after ``hresetn``;
                                   at 20 points of a round, both resets         snapshots not fresh after the
                                   together in four release orders, and         first capture, taken or not: a
-                                  ``hresetn`` 0 to 60 cycles after a           case of resets in sequence fails
-                                  datapath reset, each with one event of
-                                  each kind 0 to 29 hclk cycles after
-                                  ``hresetn`` rises; a datapath reset
+                                  ``hresetn`` 0 to 60 cycles after a           case of resets in sequence fails;
+                                  datapath reset, each with one event of       FRAMING_COUNT loaded in every
+                                  each kind 0 to 29 hclk cycles after          cycle: it reads the previous count
+                                  ``hresetn`` rises; a datapath reset          right after ``hresetn``
                                   alone. STATUS must read exactly the
-                                  event's bit, with ``irq`` and the counts
+                                  event's bit, with ``irq`` and the counts.
+                                  The counters read 0 from ``hresetn``
+                                  until the first round
 ================================  ===========================================  ====================================
 
 The settle wait is the RTL's margin rather than a requirement at the ports,

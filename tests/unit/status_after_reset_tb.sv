@@ -393,6 +393,7 @@ module status_after_reset_tb;
     integer  both_cases = 0;
     integer  sequence_cases = 0;
     integer  dsp_cases = 0;
+    integer  held_cases = 0;
 
     task automatic power_up;
         logic [Instances-1:0][31:0] status_word;
@@ -458,6 +459,46 @@ module status_after_reset_tb;
                 expect_counts(what);
                 hresetn_cases = hresetn_cases + 1;
             end
+        end
+    endtask
+
+    // The counters read their reset values from hresetn until the first
+    // round after it, at least eight cycles later, brings them in
+    task automatic counts_held_after_reset;
+        logic [Instances-1:0][31:0] word;
+        logic [11:0]                address;
+        realtime                    rise_time;
+        string                      what;
+
+        for (int offset = 0; offset < 20; offset++) begin
+            shift_dsp_phase(offset);
+            load_counts("counters after hresetn");
+            enter_round(offset, lead_of(offset));
+            reset_hclk_side(HresetnLow, rise_time);
+            what = $sformatf("counters after hresetn rose at %0t, reset %0d cycles into a round",
+                             rise_time, offset);
+            for (int register_index = 0; register_index < 5; register_index++) begin
+                case (register_index)
+                    0:       address = BinCount;
+                    1:       address = CancelCount;
+                    2:       address = EccCount;
+                    3:       address = FramingCount;
+                    default: address = BistResult;
+                endcase
+                ahb_read(address, word);
+                for (int unit = 0; unit < Instances; unit++) begin
+                    if (word[unit] !== 32'd0) begin
+                        $display("FAIL %s, instance %0d: register %h reads %h before the first round, expected 00000000",
+                                 what, unit, address, word[unit]);
+                        failures = failures + 1;
+                    end
+                end
+            end
+            ahb_write(IrqEnable, 32'h3F);
+            repeat (SettleWait) @(posedge hclk);
+            expect_counts({what, ", after the first round"});
+            expect_status({what, ", after the first round"}, 6'h00);
+            held_cases = held_cases + 1;
         end
     endtask
 
@@ -584,15 +625,16 @@ module status_after_reset_tb;
 
         power_up;
         hresetn_alone;
+        counts_held_after_reset;
         both_resets;
         resets_in_sequence;
         dsp_reset_alone;
 
-        cases = power_up_cases + hresetn_cases + both_cases + sequence_cases + dsp_cases;
-        $display("status_after_reset_tb: %0d cases, power-up %0d, hresetn alone %0d, both resets %0d, resets in sequence %0d, clk_dsp side alone %0d",
-                 cases, power_up_cases, hresetn_cases, both_cases, sequence_cases, dsp_cases);
+        cases = power_up_cases + hresetn_cases + held_cases + both_cases + sequence_cases + dsp_cases;
+        $display("status_after_reset_tb: %0d cases, power-up %0d, hresetn alone %0d, counters held %0d, both resets %0d, resets in sequence %0d, clk_dsp side alone %0d",
+                 cases, power_up_cases, hresetn_cases, held_cases, both_cases, sequence_cases, dsp_cases);
         if (failures == 0) begin
-            $display("PASS status_after_reset_tb: in %0d cases each event after a reset set exactly its STATUS bit",
+            $display("PASS status_after_reset_tb: in %0d cases each event after a reset set exactly its STATUS bit, and the counters held their reset values until the first round",
                      cases);
         end else begin
             $display("FAIL status_after_reset_tb: %0d checks failed", failures);

@@ -27,6 +27,8 @@ unit:
 #   a STATUS clear that wins over its event in the same cycle
 #   the first round after hresetn setting no STATUS bit
 #   snapshots no longer fresh after the first capture, taken or not
+#   FRAMING_COUNT loaded in every cycle, not at the end of a round (the
+#   mutant that survives the block's bench)
 UNIT_MUTANTS = $(UNIT_BUILD)/mutants
 
 unit-selftest:
@@ -57,4 +59,11 @@ unit-selftest:
 	! $(UNIT_RUN) status_after_reset $(UNIT_MUTANTS)/unconfirmed_fresh \
 	    rtl/rim_ahb_regs.sv rtl/rim_cdc_hclk.sv $(UNIT_MUTANTS)/unconfirmed_fresh/rim_cdc_dsp.sv rtl/rim_sync2.sv
 	grep -q '^FAIL resets in sequence' $(UNIT_MUTANTS)/unconfirmed_fresh/status_after_reset.log
+	mkdir -p $(UNIT_MUTANTS)/framing_every_cycle
+	sed -e 's/^            status_events <= 6'"'"'d0;$$/            status_events <= 6'"'"'d0; framing_count <= snapshot_framing_count;/' \
+	    rtl/rim_cdc_hclk.sv > $(UNIT_MUTANTS)/framing_every_cycle/rim_cdc_hclk.sv
+	test "$$(diff rtl/rim_cdc_hclk.sv $(UNIT_MUTANTS)/framing_every_cycle/rim_cdc_hclk.sv | grep -c '^>')" = 1
+	! $(UNIT_RUN) status_after_reset $(UNIT_MUTANTS)/framing_every_cycle \
+	    rtl/rim_ahb_regs.sv $(UNIT_MUTANTS)/framing_every_cycle/rim_cdc_hclk.sv rtl/rim_cdc_dsp.sv rtl/rim_sync2.sv
+	grep -q '^FAIL counters after hresetn rose at .*: register 024 reads' $(UNIT_MUTANTS)/framing_every_cycle/status_after_reset.log
 	@echo "unit-selftest: each unit bench failed on its mutant, as it must"
