@@ -300,7 +300,8 @@ design. They are listed here and not fixed.
 - The FFT's twiddle product rounds toward minus infinity (specification,
   section 2.8). The bias grows over the stages to about 89 output LSBs in
   magnitude (63 in each part) at Doppler bin 1 at a block exponent of 0,
-  and 25 at an exponent of 2.
+  and 25 at an exponent of 2, as mean errors over 100 random inputs against
+  a floating-point DFT (``scripts/fft_bias.py``).
   Rounding to nearest would remove it at the cost of one constant in each
   product sum.
 - The start vector of the power iteration is only guaranteed when the
