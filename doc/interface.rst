@@ -223,7 +223,9 @@ cycles to arrive.
 Both resets are active low and asserted asynchronously. ``rst_dsp_n`` is
 released inside through a two-flop synchronizer on clk_dsp. ``hresetn`` acts
 on the hclk logic directly, since the AHB fabric releases it synchronously to
-hclk. Each reset may be applied alone or with the other, in any order.
+hclk. Each reset may be applied alone or with the other, in any order. At
+power-up both must be applied, since the crossing holds a copy of the last
+counts without reset, which only a datapath reset marks as unknown.
 
 The effect of each reset alone is listed below.
 

@@ -622,6 +622,20 @@ outline stays frozen: the floorplan keeps the core of the table above
 whatever the synthesis estimate gives (2,933.28 x 1,466.64 um for the new
 netlist).
 
+A later change makes STATUS events that the datapath counts around
+``hresetn`` set their bits (interface specification, section 5). The hclk
+half of the crossing used the first round after ``hresetn`` as a baseline,
+so an event counted between the last round before the reset and that round
+set no bit. It now compares each snapshot with a copy of the last snapshot
+that it took, which has no reset. The clk_dsp half marks its snapshots
+fresh, counting from zero, until a round's word confirms that the hclk half
+took one after the datapath reset. A snapshot that ``hresetn`` cut short is
+therefore never compared with an older copy, and after both resets at
+power-up the copy is loaded before it is compared. The change adds 74
+registers without reset and one bit to the configuration word, and removes
+two. Ports, registers, schedule and latency are unchanged, and the block is
+laid out again from synthesis with the same outline.
+
 6.7 Spare cells
 ---------------
 
