@@ -312,3 +312,12 @@ design. They are listed here and not fixed.
   buffer from the one the ingress writes. That rests on the fixed schedule.
 - The FFT-start margin at the admission boundary is 2 cycles and depends on
   the FFT's remaining-cycle flag as written.
+- After a datapath reset, the clk_dsp half of the crossing marks its
+  snapshots fresh until a round's word confirms that the hclk half took
+  one. If ``hresetn`` falls after the hclk half took the first snapshot
+  after the datapath reset and before the next round's capture, a window
+  of about one round, the confirmation is lost with the reset. The first
+  round after ``hresetn`` then sets the bits of every count made since the
+  datapath reset again, although they were seen before ``hresetn``. No
+  event is lost. ``status_after_reset_tb`` places ``hresetn`` in this
+  window with no event before it, so it does not show the extra bits.
