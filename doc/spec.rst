@@ -580,8 +580,10 @@ nearer to it than to the driver. The port's first buffer moves beside the
 pin. Only nets over 300 um are mended, and the macro tree is left whole
 because delay cells at its root set its lead. The targets are 0.20 ns at
 the clock tree stage and 0.22 ns after global routing on their estimates,
-and 0.23 ns on the extraction of the routed rounds, where buffers are only
-resized. Each stage mends once, because OpenSTA does not bring a session's
+and 0.23 ns on the extraction of the routed rounds, where a new buffer is
+routed with the round's other changes. Run 029 needed that: a ``buf_16``
+net of four leaf buffers, 0.197 ns on the global routing estimate, read
+0.259 ns when routed. Each stage mends once, because OpenSTA does not bring a session's
 clock slews up to date after that session's own edits, and the next stage
 reads the tree afresh. The SRAM clock lead and the skew are measured again
 after each stage.

@@ -54,9 +54,12 @@ set_dont_use [get_lib_cells */sg13g2_buf_1]
 eco_start_incremental
 
 # A clock net over 0.23 ns on the extraction takes a larger buffer, which
-# leaves the fill's share of the 0.25 ns limit. A driver that is already the
-# largest is reported, and the closure stops on it if it is over the limit.
-mend_clock_slew 0.23 1 {} 0
+# leaves the fill's share of the 0.25 ns limit. A buf_16 gets a second one
+# halfway to its farthest load, routed with the round's other changes,
+# since routing can lengthen a net that global routing read at 0.197 ns to
+# 0.259 ns. The hold and setup repair below and the next round see the new
+# clock arrival.
+mend_clock_slew 0.23 1 {}
 
 repair_design -slew_margin 20 -cap_margin 15
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
