@@ -17,7 +17,8 @@ STAGE_eco2         = $(STAGE_eco) $(RIM_BUILD)/11_eco.odb
 STAGE_closure      = $(STAGE_COMMON) flow/eco_extract.tcl flow/eco_closure.tcl flow/eco_common.tcl flow/cts_measure.tcl \
                      flow/parasitics.tcl \
                      $(CLOSURE_FILL_SCRIPTS) $(RIM_BUILD)/12_eco.odb
-STAGE_finish       = $(STAGE_COMMON) flow/finish.tcl flow/cts_measure.tcl flow/parasitics.tcl $(RIM_BUILD)/13_closure.odb
+STAGE_finish       = $(STAGE_COMMON) flow/finish.tcl flow/cts_measure.tcl flow/parasitics.tcl flow/wire_order.py \
+                     $(RIM_BUILD)/13_closure.odb
 STAGE_gds          = flow/config.mk flow/finish_gds.py $(RIM_BUILD)/final.def
 
 $(STAMPS)/cts.sha:          $(RIM_BUILD)/7_placed.odb
@@ -98,8 +99,20 @@ eco: $(RIM_BUILD)/13_closure.odb
 # Final layout
 # ============================================================================
 
+# Wires that extraction would read in pieces are encoded again, and the
+# layout must then have none.
+WIRE_ORDER = openroad -python -no_init flow/wire_order.py
+
+define wire_order
+	set -o pipefail; $(WIRE_ORDER) find $(1)/final.odb $(1)/reports/wire_order.txt 2>&1 | tee $(2)
+	set -o pipefail; $(WIRE_ORDER) mend $(1)/final.odb $(1)/reports/wire_order.txt 2>&1 | tee -a $(2)
+	set -o pipefail; $(WIRE_ORDER) find $(1)/final.odb $(1)/reports/wire_order_after.txt 2>&1 | tee -a $(2)
+	test ! -s $(1)/reports/wire_order_after.txt || { echo "wire order: nets still in pieces"; exit 1; }
+endef
+
 $(RIM_BUILD)/final.odb $(RIM_BUILD)/final.def $(RIM_BUILD)/final.v &: $(STAMPS)/finish.sha
 	$(OPENROAD) -log $(LOGS)/final.log flow/finish.tcl
+	$(call wire_order,$(RIM_BUILD),$(LOGS)/final_wire_order.log)
 
 $(RIM_BUILD)/final.gds: $(STAMPS)/gds.sha
 	set -o pipefail; klayout -zz -r flow/finish_gds.py -rd def_file=$(RIM_BUILD)/final.def -rd gds=$@ 2>&1 | tee $(LOGS)/final_gds.log

@@ -45,7 +45,7 @@ REVB_LOGS   = $(REVB_BUILD)/logs
 # netlist was never made again.
 REVB_STAGE_synth  = $(STAGE_synth)
 REVB_STAGE_eco    = $(STAGE_COMMON) flow/eco_revb.tcl flow/eco_common.tcl flow/parasitics.tcl $(REVB_BUILD)/start.odb $(REVB_BUILD)/start_slow.spef $(REVB_BUILD)/start_fast.spef
-REVB_STAGE_finish = $(STAGE_COMMON) flow/finish.tcl flow/cts_measure.tcl flow/parasitics.tcl $(REVB_BUILD)/eco.odb
+REVB_STAGE_finish = $(STAGE_COMMON) flow/finish.tcl flow/cts_measure.tcl flow/parasitics.tcl flow/wire_order.py $(REVB_BUILD)/eco.odb
 REVB_STAGE_gds    = flow/config.mk flow/finish_gds.py $(REVB_BUILD)/final.def
 
 .PHONY: revb-eco revb-final revb-final-checks
@@ -72,6 +72,7 @@ $(REVB_BUILD)/eco.odb: $(REVB_STAMPS)/eco.sha
 
 $(REVB_BUILD)/final.odb $(REVB_BUILD)/final.def $(REVB_BUILD)/final.v &: $(REVB_STAMPS)/finish.sha
 	RIM_BUILD=$(REVB_BUILD) FINISH_INPUT=eco.odb $(OPENROAD) -log $(REVB_LOGS)/final.log flow/finish.tcl
+	$(call wire_order,$(REVB_BUILD),$(REVB_LOGS)/final_wire_order.log)
 
 $(REVB_BUILD)/final.gds: $(REVB_STAMPS)/gds.sha
 	set -o pipefail; klayout -zz -r flow/finish_gds.py -rd def_file=$(REVB_BUILD)/final.def -rd gds=$@ 2>&1 | tee $(REVB_LOGS)/final_gds.log
