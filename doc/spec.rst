@@ -634,8 +634,9 @@ fresh, counting from zero, until a round's word confirms that the hclk half
 took one after the datapath reset. A snapshot that ``hresetn`` cut short is
 therefore never compared with an older copy, and after both resets at
 power-up the copy is loaded before it is compared. The change adds 74
-registers without reset and one bit to the configuration word, and removes
-two. Ports, registers, schedule and latency are unchanged, and the block is
+registers without reset for the copy, one bit to the configuration word and
+one flag on clk_dsp, and removes the hclk half's two-bit BIST run count, 74
+flip-flops in all (section 7). Ports, registers, schedule and latency are unchanged, and the block is
 laid out again from synthesis with the same outline.
 
 6.7 Spare cells
@@ -817,23 +818,27 @@ in the same way.
 
 Every flip-flop is a scan flip-flop, in 8 chains stitched by location after
 global placement. Chains 0 to 6 hold the clk_dsp flip-flops, balanced by
-length, and chain 7 holds the 211 hclk flip-flops, so that ``scan_in[7]``
+length, and chain 7 holds the 284 hclk flip-flops, so that ``scan_in[7]``
 and ``scan_out[7]`` stay on hclk. The 51 spare flip-flops (section 6.7) are
 stitched like the others. Revision B changes no chain. No chain ends on the
 first stage of a synchronizer. A lockup latch is inserted where a chain
 changes clock. In test mode the reset synchronizer is bypassed and the
 macro enables are held low.
 
-The chains of release 1.2 (run 024, both revisions) are listed below.
+The chains of run 029 (both revisions) are listed below.
 
 ==========  =======  ============
 Chains      Clock    Flip-flops
 ==========  =======  ============
-0 to 5      clk_dsp  759 each
-6           clk_dsp  758
-7           hclk     211
-Total                5,523
+0 to 6      clk_dsp  759 each
+7           hclk     284
+Total                5,597
 ==========  =======  ============
+
+The STATUS repair (section 6.6) added 74 flip-flops to the 5,523 of
+release 1.2: 73 on hclk (74 for the copy of the last snapshot and one for
+the configuration word's new bit, less the two of the removed BIST run
+count) and one on clk_dsp.
 
 Release 1.1 had 5,540 scan flip-flops, in clk_dsp chains of 761 and 762.
 The covariance change of release 1.2 (section 6.6) removed 17, all of them
