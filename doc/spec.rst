@@ -551,6 +551,14 @@ drop limit of 3% of the supply on VDD and on VSS is judged with the supply
 fed at the points where the chip's TopMetal2 straps would cross the block's
 TopMetal1 straps.
 
+OpenRCX orders each routed wire into a tree from its driver before it
+extracts it, and on some shapes the ordering leaves the tree in pieces. In
+run 029 a spare tie net, routed and connected, whose Metal2 branches met at
+a via point, was read with its driver cut off. The final stage of each
+revision therefore orders a copy of the layout in the same way, encodes
+every net that comes out in pieces again as one tree from its driver with
+the same shapes (``flow/wire_order.py``), and fails if any such net is left.
+
 6.5 Clock trees
 ---------------
 
