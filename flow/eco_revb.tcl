@@ -164,8 +164,22 @@ set flag_q [[$flag findITerm Q] getNet]
 if {$flag_source eq "NULL" || $flag_q eq "NULL"} {
     error "eco_revb.tcl: the flag register's source or output net is missing"
 }
+
+# The decoder's double-error output is a nor2b_1, and the placement of the
+# base may put it far from the flag register: run 029 joined them over
+# 426 um, with a 1.147 ns edge at the flag's D and the ECC_DOUBLE path
+# 0.173 ns short. The flag therefore takes the bit through the free general
+# spare buffer nearest that driver.
+set flag_driver [[driver_of $flag_source] getInst]
+set flag_buffer [dict get [pair_nearest [list [list source $flag_driver]] [spares_named spare_*_buf]] source]
+set flag_d_net [odb::dbNet_create $block u_projection/sample_uncorrectable_d]
+untie [$flag_buffer findITerm A]
+[$flag_buffer findITerm A] connect $flag_source
+[$flag_buffer findITerm X] connect $flag_d_net
 untie [$flag findITerm D]
-[$flag findITerm D] connect $flag_source
+[$flag findITerm D] connect $flag_d_net
+puts [format "Flag register: D through %s, %.1f um from %s" [$flag_buffer getName] \
+          [expr {[distance $flag_buffer $flag_driver] / double($dbu)}] [$flag_driver getName]]
 
 # ============================================================================
 # Sample gates
