@@ -38,12 +38,13 @@ xcheck-sim-selftest: $(or $(XCHECK_DB),$(XCHECK_NETLIST))
 # Spare cells
 # ============================================================================
 
-SPARE_DB   ?= $(DB)
-SPARE_USED ?= 0
-SPARE_LIST ?= $(dir $(SPARE_DB))reports/spares.txt
+SPARE_DB           ?= $(DB)
+SPARE_USED         ?= 0
+SPARE_GENERAL_USED ?= 0
+SPARE_LIST         ?= $(dir $(SPARE_DB))reports/spares.txt
 
 spare-check: $(SPARE_DB)
-	openroad -no_init -exit -python scripts/check_spares.py $(SPARE_DB) --used $(SPARE_USED) --list $(SPARE_LIST)
+	openroad -no_init -exit -python scripts/check_spares.py $(SPARE_DB) --used $(SPARE_USED) --general-used $(SPARE_GENERAL_USED) --list $(SPARE_LIST)
 
 # A base without spares must fail, and so must a reach that no gate meets
 spare-check-selftest: $(RIM_BUILD)/5_global_place.odb $(SPARE_DB)

@@ -91,7 +91,7 @@ revb-final-checks: revb-final
 	$(MAKE) xcheck-sim XCHECK_DB=$(REVB_BUILD)/final.odb CHECKS_BUILD=$(REVB_BUILD)/checks/final
 	openroad -no_init -exit -python scripts/check_floorplan.py --final $(REVB_BUILD)/final.odb
 	openroad -no_init -exit -python scripts/check_clock_lead.py $(REVB_BUILD)/final.odb
-	$(MAKE) spare-check SPARE_DB=$(REVB_BUILD)/final.odb SPARE_USED=56
+	$(MAKE) spare-check SPARE_DB=$(REVB_BUILD)/final.odb SPARE_USED=56 SPARE_GENERAL_USED=1
 	$(MAKE) eco-count
 	$(MAKE) eco-count-selftest
 	$(MAKE) eco-layers eco-layers-selftest

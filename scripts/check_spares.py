@@ -80,6 +80,8 @@ def main():
     parser.add_argument("--settings", default=str(Path(__file__).resolve().parent.parent / "flow" / "settings.mk"))
     parser.add_argument("--reach", type=float, default=40.0, help="most um from a sample register to a revision B gate")
     parser.add_argument("--used", type=int, default=0, help="revision B gates in use (56 in revision B)")
+    parser.add_argument("--general-used", type=int, default=0,
+                        help="general spare gates in use (1 in revision B, the flag register's buffer)")
     parser.add_argument("--list", help="file to list every spare in, with its place and use")
     parser.add_argument("--boxes", help="file of spare marks, 12 um squares, for flow/layout_image.py")
     arguments = parser.parse_args()
@@ -162,7 +164,9 @@ def main():
           f"{': ' + untouched[0] if untouched else ''})")
     general_used = [inst.getName() for cells in clusters.values() for kind, inst in cells.items()
                     if kind != "flop" and not is_spare(inst)]
-    check(not general_used, f"general set unused ({len(general_used)} in use)")
+    check(len(general_used) == arguments.general_used,
+          f"general spare gates in use: {len(general_used)}, expected {arguments.general_used}"
+          f"{' (' + ', '.join(general_used) + ')' if general_used else ''}")
     flops = [cells["flop"] for cells in clusters.values() if "flop" in cells] + ([flag] if flag else [])
     unclocked = [inst.getName() for inst in flops
                  if inst.findITerm("CLK").getNet() is None or inst.findITerm("SCD").getNet() is None]
