@@ -907,8 +907,9 @@ again.
 ===========================  ===============================================
 Spare                        Revision B connection
 ===========================  ===============================================
-Flag register                D from the decoder's ``double_error``, in place
-                             of its tie cell
+Flag register                D from the decoder's ``double_error`` through
+                             the general set's ``buf_4`` nearest its driver,
+                             in place of its tie cell
 56 of the 64 ``nor2b_1``     B_N from ``sample_q[i]``, Y to the bit's
                              functional loads, A from a flag buffer
 7 of the 9 ``buf_4``         A from the flag register, 8 gates each
@@ -916,9 +917,12 @@ Delay cells, diodes          ahead of a gate input or on a net, only where
                              hold at fast or the antenna rule needs them
 ===========================  ===============================================
 
-Each sample bit takes the nearest free gate, and the gates are split into
-seven groups of eight by position, each driven by the nearest free buffer.
-Every functional load of a sample bit moves behind its gate, and the scan
+The decoder's ``double_error`` is driven by a ``nor2b_1``, and the placement
+of the base can put it far from the flag register (426 um in run 029, a
+1.147 ns edge at the flag's D), so the flag takes it through a buffer beside
+that driver. Each sample bit takes the nearest free gate, and the gates are
+split into seven groups of eight by position, each driven by the nearest
+free buffer. Every functional load of a sample bit moves behind its gate, and the scan
 hop stays on the register's own output. Antenna violations on the new wires
 are repaired by a layer change first and by the spare diodes after that. A
 path through a gate, or into the flag register, with less than 0.05 ns of
