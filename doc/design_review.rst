@@ -301,7 +301,7 @@ wait on a run say so.
      - serious
      - Nothing after the clock tree stage mends clock slew. The resizer leaves clock nets alone, so the repairs after global and detailed routing never act on a clock pin, while routed clock wires differ from the estimate (run 009: a macro clock net estimated at about 600 um routed at 1,269 um) and the judged figure adds the fill. The closure's list of pins over a limit would also take clock pins for data pins: a buffer after a ``buf_16`` (no stronger variant) slows the edge, a buffer after ``slgcp_1`` (the only clock gate) delays a whole unit after the SRAM clock lead is set, and a buffer on one sink shifts its leaf against the +0.052 ns of hold at fast with fill (run 024)
      - The trees are built to 0.20 ns at slow on the clock tree stage's estimate. Clock-pin slews are reported after global and after detailed routing, and a pin over the limit is mended in the tree, with the SRAM clock lead and skew measured again, never by the data repair. The closure keeps off clock nets, and a clock pin over the limit at closure stops the round
-     - The clock-slew check (``make clock-slew``) on both final layouts at slow, typical and fast in func and shift, with fill, and the clock-slew reports after global and after detailed routing. OpenSTA does not apply the SDC's ``-clock_path`` limit to clock pins (run 025: ``report_check_types`` lists none of the 17 clock pins over 0.25 ns on release 1.2's revision A with fill), so the clock-slew check reads each pin itself. Recording run 027: 0 of 8,737 clock pins over 0.25 ns with fill at slow, typical and fast in both modes and revisions, the slowest 0.227 ns at slow; the release run is still to be made
+     - The clock-slew check (``make clock-slew``) on both final layouts at slow, typical and fast in func and shift, with fill, and the clock-slew reports after global and after detailed routing. OpenSTA does not apply the SDC's ``-clock_path`` limit to clock pins (run 025: ``report_check_types`` lists none of the 17 clock pins over 0.25 ns on release 1.2's revision A with fill), so the clock-slew check reads each pin itself. Run 029: a net that global routing read at 0.197 ns routed at 0.259 ns behind a ``buf_16``, which the routed rounds could only resize, so the closure stopped on it at 0.255 ns with fill; the routed rounds now split such a net, and the final layout read 0 of 8,939 clock pins over 0.25 ns with fill at slow, typical and fast in both modes, the slowest 0.245 ns at slow (revision A; revision B in run 030: the same, 0.245 ns at slow)
    * - DR-35
      - serious (refuted)
      - The slew check was thought to skip pins that case analysis holds constant, so that no check would read the scan-enable network, which reaches the SCE pin of every scan flip-flop, or the test-mode network
@@ -311,14 +311,14 @@ wait on a run say so.
      - serious
      - Revision B's 56 gated sample nets have a weaker driver. Each is driven by a spare ``nor2b_1``, whose edge reaches 1.0 ns at about 78 fF at slow (0.838 ns at 64.8 fF and 1.376 ns at 108 fF in the Liberty table), where revision A's ``sdfrbpq_1`` reaches it at about 158 fF. Repair runs on revision A only, so a net of 78 to 158 fF passes in A and fails in B, which may add or resize nothing
      - Each closure round's revision B, made by its ECO and timed with fill, is judged against the limit. Where one of its nets would pass 0.9 ns, the remedy goes into the base: a stronger spare gate type, or a buffer in the base beside the sample register that the ECO rewires behind the gate, with no cell moved
-     - The filled timing and sign-off ``electrical`` of revision B, and the trial's figures for the 56 nets (run 025). Recording run 027: the 56 nets read 0.299 ns at most with fill at slow, the flag nets 0.105 ns, so no remedy in the base was needed, and revision B's ``electrical`` passed; the release run is still to be made
+     - The filled timing and sign-off ``electrical`` of revision B, and the trial's figures for the 56 nets (run 025). Run 029: revision B's ``electrical`` failed on the flag register's D, 1.147 ns at slow, where the ECO joined it over 426 um to the decoder's ``nor2b_1``, with setup 0.173 ns short on that path. The ECO now feeds the flag through the free general spare ``buf_4`` nearest that driver; run 030: the 56 gated nets read 0.278 ns at most with fill at slow, the flag nets 0.110 ns and the flag's D 0.196 ns over 479 um from its buffer, and revision B's ``electrical`` and ``slack`` passed
    * - DR-37
      - moderate
      - Sign-off times slow, typical and fast, and its clock-pin check asks for 150 ps at typical. The library's slow-to-typical edge ratio is about 1.54 (``buf_8`` at 187 fF: 0.162 ns against 0.105 ns), so a clock pin at 0.23 to 0.25 ns at slow passes a check made at slow only and fails sign-off's
      - The trees are built to 0.20 ns at slow, and the clock-slew check runs at typical as well as at slow and fast
-     - The clock-slew check and sign-off ``clocks`` on both final layouts. Recording run 027: 0.183 ns at most at typical with fill in the clock-slew check, and 69.2 ps of 150 in sign-off's ``clocks`` at typical; the release run is still to be made
+     - The clock-slew check and sign-off ``clocks`` on both final layouts. Run 029: 0.203 ns at most at typical with fill in the clock-slew check, and sign-off's ``clocks`` passed with 60.2 ps at typical
    * - DR-38
      - moderate (not adopted)
      - The transition limits are not in the locked limits, so a later edit that loosened ``set_max_transition`` would still pass sign-off with the lock compared
      - None. The locked limits hold what the requirements fix, and the transition limits are the specification's own, which sign-off ``electrical`` reads from the constraints in every run and the release record states
-     - Sign-off ``electrical`` in every run, and the record of release 1.3's release run. ``electrical`` judges the constraints' 1.0 ns data limit (on release 1.2's layout with release 1.3's constraints it listed 759 pins over it), and in recording run 027 it passed in both revisions; the release run is still to be made
+     - Sign-off ``electrical`` in every run, and the record of release 1.3's release run. ``electrical`` judges the constraints' 1.0 ns data limit (on release 1.2's layout with release 1.3's constraints it listed 759 pins over it), and it passed in revision A in run 029 and in revision B in run 030

@@ -122,13 +122,13 @@ must keep its edge within 1.0 ns. The SRAM limit applies inside the block
 and matters where the chip's timing reads the block's netlist and SPEF
 flat.
 
-Release 1.3's views, the SPEF of each corner in both bounds and the Liberty
-models, are rebuilt by its release run and replace those of release 1.2.
-The recording run 027 built them for both revisions and read them back
-(``make views``): three timing models of 512 arc sets and 1,021 arcs each,
-every model written in a session that holds only its own corner, the
-constraints of both modes, and the SPEF of each corner with and without
-fill.
+The views of the current layout, the SPEF of each corner in both bounds
+and the Liberty models, were built for both revisions from runs 029 and 030
+and read back (``make views``): three timing models of 512 arc sets and
+1,021 arcs each, every model written in a session that holds only its own
+corner, the constraints of both modes, and the SPEF of each corner with and
+without fill.
+
 The clock ports are driven in the block's own timing by a ``buf_4``
 (``set_driving_cell``), which the chip's clock edge must not be slower
 than.
@@ -264,9 +264,8 @@ beside the block, other than the wires to its pins, must therefore keep
 0.21 um outside the outline on Metal1 to Metal5 (MFil.c) and 1.5 um on
 TopMetal1 (TM1Fil.c), and chip Activ 0.21 um (AFil.c1).
 
-The kit's density deck, run over the outline of each filled GDS of the
-recording run of release 1.2 (run 023) and again in its release run (run
-024, the same files), found no marker on any local or
+The kit's density deck, run over the outline of each filled GDS of runs
+029 and 030, found no marker on any local or
 global rule of Activ, GatPoly, Metal1 to Metal5 or TopMetal1. Its only
 marker is TopMetal2's global minimum (TM2.c), which the chip's TopMetal2
 straps and fill must meet over the whole die. The table gives the global
@@ -277,14 +276,14 @@ most 0.04 points.
 ===========  ===========  ============  ============  ============
 Layer        Rule         Global        Lowest        Highest
 ===========  ===========  ============  ============  ============
-Activ        35% to 55%   37.74%        31.84%        39.76%
-GatPoly      15% min      23.95%        no rule       no rule
-Metal1       35% to 60%   38.07%        35.99%        42.45%
-Metal2       35% to 60%   41.51%        25.96%        48.13%
-Metal3       35% to 60%   43.70%        28.62%        51.78%
-Metal4       35% to 60%   43.53%        28.77%        48.34%
-Metal5       35% to 60%   43.28%        30.63%        50.34%
-TopMetal1    25% to 70%   29.34%        no rule       no rule
+Activ        35% to 55%   37.81%        31.69%        40.10%
+GatPoly      15% min      23.87%        no rule       no rule
+Metal1       35% to 60%   38.06%        35.90%        42.51%
+Metal2       35% to 60%   41.08%        26.66%        49.45%
+Metal3       35% to 60%   43.19%        28.27%        51.86%
+Metal4       35% to 60%   43.70%        29.90%        48.72%
+Metal5       35% to 60%   43.54%        30.29%        50.38%
+TopMetal1    25% to 70%   29.81%        no rule       no rule
 TopMetal2    25% to 70%   0.00%         no rule       no rule
 ===========  ===========  ============  ============  ============
 
@@ -301,25 +300,25 @@ Liberty models are made from the filled extraction and the fast model from
 the unfilled one, and each model states its bound in its first lines.
 Setup must be judged on the slow model and hold on the fast one.
 
-The bounded timing of release 1.2's layouts (runs 023 and 024, the same
-figures) gave the figures
-below, against the same sessions without fill. Over all nets the fill adds
-9.35% of capacitance.
+The bounded timing of the current layouts (runs 029 and 030) gave the
+figures below, against the same sessions without fill. Over all nets the
+fill adds 8.94% of capacitance.
 
 ==================================  ============  ============  ============
 Figure                              No fill       Revision A    Revision B
 ==================================  ============  ============  ============
-Setup WNS, slow, func (ns)          +0.502        +0.266        +0.267
-Hold WNS, fast, both modes (ns)     +0.068        +0.052        +0.052
-Setup WNS, slow, shift (ns)         +24.569       +24.360       +24.361
+Setup WNS, slow, func (ns)          +0.386        +0.199        +0.189
+Hold WNS, fast, both modes (ns)     +0.058        +0.051        +0.051
+Setup WNS, slow, shift (ns)         +24.393       +24.242       +24.231
 Pins over slew or capacitance       0             0             0
-SRAM clock lead, slow (ns)          0.915-0.974   0.919-0.980   0.919-0.981
-Macro hold, fast (ns)               +0.191        +0.165        +0.165
-clk_dsp mean latency, slow (ns)     2.915         3.061         3.061
+SRAM clock lead, slow (ns)          1.011-1.122   1.022-1.126   1.022-1.126
+Macro hold, fast (ns)               +0.198        +0.187        +0.187
+clk_dsp mean latency, slow (ns)     2.998         3.074         3.074
 ==================================  ============  ============  ============
 
 The worst path with fill runs from the input ``m_axis_tready`` (4.2 ns of
-input budget) into ``u_egress/read_bin``. On release 1.1's layouts the
+input budget) into the enable of a skid register's clock gate
+(``u_egress/g_skid[1].u_cg_skid``). On release 1.1's layouts the
 trial fill (run 020) gave -0.039 ns (A) and -0.035 ns (B) of setup, on the
 ingress ``encode_phase`` paths into the covariance products and the
 covariance ``excess`` paths, which the covariance change (specification,

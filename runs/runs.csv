@@ -47,3 +47,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,std_cell_
 027b,2026-12-28,1ee6736,record,0.329,0.000,0.056,0,0,4324446,1034720,,revision B of 027a: SIGNOFF PASS 30 checks with lock; 0 of 150 cells changed; 150 nets rerouted (sign-off); filled setup +0.218 (ECO load on u_projection/double_error) hold +0.049; 56 gated nets 0.299 ns at most
 028a,2026-12-28,1ee6736,record,0.585,0.000,0.056,0,0,4324446,1034720,,the same recording command as 027 in a fresh clone with an empty build: exit 0 after 4 h 34 min; SIGNOFF PASS 29 checks with lock; runs/signoff.csv written byte-identical to 027's; final.odb and filled GDS identical to 027a
 028b,2026-12-28,1ee6736,record,0.329,0.000,0.056,0,0,4324446,1034720,,revision B of 028a: SIGNOFF PASS 30 checks with lock; final.odb and filled GDS identical to 027b; density pass; XOR empty on 12 layers
+029a,2026-12-28,04a6434,record,0.386,0.000,0.058,0,0,4324446,1047664,,layout of the STATUS repair from a fresh clone (df9f98b; resumed at 94e005a from routed round 1 after the closure stopped on a clock pin at 0.255 ns; at 04a6434 from the final stage after sign-off parasitics failed on spare_06_02_tie_0_net); SIGNOFF PASS 29 checks with lock; filled setup +0.199 hold +0.051; 0 data pins over 1.0 ns (slowest 0.907 ns); clock-slew pass (slowest 0.245 ns); scan 5597
+029b,2026-12-28,04a6434,record,-0.173,,,0,,4324446,1047664,,revision B of 029a: electrical failed (flag register D 1.147 ns over 426 um from the decoder's nor2b_1) and setup -0.173 ns on projection_slot to ecc_double; sign-off stopped
+030b,2026-12-28,33a185f,record,0.387,0.000,0.058,0,0,4324446,1047664,,revision B made again on 029a's base with the flag register fed through spare_04_04_buf; SIGNOFF PASS 30 checks with lock; figures written to runs/signoff.csv; filled setup +0.189 hold +0.051; 0 of 150 cells changed; density pass; XOR empty on 12 layers; views of both revisions read back
