@@ -224,7 +224,7 @@ proc free_instance_name {base} {
 # second buf_16 halfway to its farthest load. A port's one load moves beside
 # the pin. Clock gates and muxes are listed, not changed. With
 # allow_split 0, on a routed layout, buffers are only resized.
-proc mend_clock_slew {target rounds estimate {allow_split 1}} {
+proc mend_clock_slew {target rounds estimate {allow_split 1} {min_span 300}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set resized 0
@@ -249,13 +249,13 @@ proc mend_clock_slew {target rounds estimate {allow_split 1}} {
 
             # Only a long net is mended. On a short one the slow edge comes
             # from the estimate's view of the pins, which routing does not
-            # bear out.
+            # bear out, so routed rounds pass a shorter min_span.
             if {[llength [get_ports -quiet $name]]} {
                 set span [net_span [get_nets $name]]
             } else {
                 set span [net_span [get_nets -of_objects $driver]]
             }
-            if {$span < 300} {
+            if {$span < $min_span} {
                 puts [format "Clock slew: %s at %.3f ns on %.0f um of net, not mended" $name $worst $span]
                 continue
             }

@@ -58,8 +58,9 @@ eco_start_incremental
 # halfway to its farthest load, routed with the round's other changes,
 # since routing can lengthen a net that global routing read at 0.197 ns to
 # 0.259 ns. The hold and setup repair below and the next round see the new
-# clock arrival.
-mend_clock_slew 0.23 1 {}
+# clock arrival. The edges here come from extraction, so a buf_16 net is
+# split from 200 um: a 274 um net left at 0.232 ns read 0.245 ns with fill.
+mend_clock_slew 0.23 1 {} 1 200
 
 repair_design -slew_margin 20 -cap_margin 15
 repair_timing -setup -setup_margin 0.05 -repair_tns 100

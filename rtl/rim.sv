@@ -180,7 +180,7 @@ module rim (
     logic         word_cancel_enable;
     logic [15:0]  word_threshold;
     logic         word_bist_request;
-    logic         word_snapshot_taken;
+    logic         word_copy_token;
     logic [15:0]  snapshot_bin_count;
     logic [15:0]  snapshot_cancel_count;
     logic [15:0]  snapshot_ecc_corrected;
@@ -191,7 +191,7 @@ module rim (
     logic [7:0]   snapshot_bist_fail_mask;
     logic [7:0]   snapshot_bist_refused;
     logic [1:0]   snapshot_bist_runs;
-    logic         snapshot_fresh;
+    logic         snapshot_token;
     logic         config_cancel_enable;
     logic [15:0]  config_threshold;
     logic         config_bist_request;
@@ -923,7 +923,7 @@ module rim (
         .word_cancel_enable      (word_cancel_enable),
         .word_threshold          (word_threshold),
         .word_bist_request       (word_bist_request),
-        .word_snapshot_taken     (word_snapshot_taken),
+        .word_copy_token     (word_copy_token),
         .snapshot_bin_count      (snapshot_bin_count),
         .snapshot_cancel_count   (snapshot_cancel_count),
         .snapshot_ecc_corrected  (snapshot_ecc_corrected),
@@ -934,7 +934,7 @@ module rim (
         .snapshot_bist_fail_mask (snapshot_bist_fail_mask),
         .snapshot_bist_refused   (snapshot_bist_refused),
         .snapshot_bist_runs      (snapshot_bist_runs),
-        .snapshot_fresh          (snapshot_fresh),
+        .snapshot_token          (snapshot_token),
         .cancel_enable           (config_cancel_enable),
         .threshold               (config_threshold),
         .bist_request            (config_bist_request),
@@ -975,7 +975,7 @@ module rim (
         .word_cancel_enable      (word_cancel_enable),
         .word_threshold          (word_threshold),
         .word_bist_request       (word_bist_request),
-        .word_snapshot_taken     (word_snapshot_taken),
+        .word_copy_token     (word_copy_token),
         .snapshot_bin_count      (snapshot_bin_count),
         .snapshot_cancel_count   (snapshot_cancel_count),
         .snapshot_ecc_corrected  (snapshot_ecc_corrected),
@@ -986,7 +986,7 @@ module rim (
         .snapshot_bist_fail_mask (snapshot_bist_fail_mask),
         .snapshot_bist_refused   (snapshot_bist_refused),
         .snapshot_bist_runs      (snapshot_bist_runs),
-        .snapshot_fresh          (snapshot_fresh)
+        .snapshot_token          (snapshot_token)
     );
 
     rim_ahb_regs u_ahb_regs (

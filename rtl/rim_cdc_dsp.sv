@@ -12,7 +12,7 @@ module rim_cdc_dsp (
     input  logic        word_cancel_enable,
     input  logic [15:0] word_threshold,
     input  logic        word_bist_request,
-    input  logic        word_snapshot_taken,
+    input  logic        word_copy_token,
 
     output logic [15:0] snapshot_bin_count,
     output logic [15:0] snapshot_cancel_count,
@@ -24,7 +24,7 @@ module rim_cdc_dsp (
     output logic [7:0]  snapshot_bist_fail_mask,
     output logic [7:0]  snapshot_bist_refused,
     output logic [1:0]  snapshot_bist_runs,
-    output logic        snapshot_fresh,
+    output logic        snapshot_token,
 
     // Configuration for the datapath
     output logic        cancel_enable,
@@ -47,9 +47,9 @@ module rim_cdc_dsp (
     logic        request_seen;
     logic [1:0]  settle_count;
     logic        capture;
-    logic        fresh;
-    logic        fresh_kept;
-    logic        captured;
+    logic        token;
+    logic        token_chosen;
+    logic        token_next;
 
     logic [15:0] bin_count;
     logic [15:0] cancel_count;
@@ -83,18 +83,18 @@ module rim_cdc_dsp (
 
     assign capture = request_seen & ~acknowledge & (settle_count == 2'd3);
 
-    // Snapshots are fresh, counting from zero since the reset, until a round
-    // confirms that the hclk side took one of them: its word says that it
-    // took the snapshot of the round before, and that round's capture came
-    // after the reset. A snapshot lost to hresetn before the hclk side took
-    // it therefore leaves the next one fresh.
-    assign fresh_kept = fresh & ~(word_snapshot_taken & captured);
+    // Every snapshot carries the token of the datapath reset that it counts
+    // from. The first capture after a reset picks the token opposite to that
+    // of the hclk side's copy, as its word reports it, so the hclk side knows
+    // which snapshots start a new count and which it has already seen, with
+    // no confirmation that hresetn could cut short.
+    assign token_next = token_chosen ? token : ~word_copy_token;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             acknowledge   <= 1'b0;
-            fresh         <= 1'b1;
-            captured      <= 1'b0;
+            token         <= 1'b0;
+            token_chosen  <= 1'b0;
             cancel_enable <= 1'b1;
             threshold     <= 16'hC000;
             bist_request  <= 1'b0;
@@ -103,8 +103,8 @@ module rim_cdc_dsp (
 
             if (capture) begin
                 acknowledge   <= 1'b1;
-                fresh         <= fresh_kept;
-                captured      <= 1'b1;
+                token         <= token_next;
+                token_chosen  <= 1'b1;
                 cancel_enable <= word_cancel_enable;
                 threshold     <= word_threshold;
             end else if (!request_seen) begin
@@ -127,7 +127,7 @@ module rim_cdc_dsp (
             snapshot_bist_fail_mask <= bist_fail_mask;
             snapshot_bist_refused   <= bist_refused_count;
             snapshot_bist_runs      <= bist_runs;
-            snapshot_fresh          <= fresh_kept;
+            snapshot_token          <= token_next;
         end
     end
 

@@ -32,7 +32,7 @@ module rim_cdc_hclk (
     output logic        word_cancel_enable,
     output logic [15:0] word_threshold,
     output logic        word_bist_request,
-    output logic        word_snapshot_taken,
+    output logic        word_copy_token,
 
     input  logic [15:0] snapshot_bin_count,
     input  logic [15:0] snapshot_cancel_count,
@@ -44,7 +44,7 @@ module rim_cdc_hclk (
     input  logic [7:0]  snapshot_bist_fail_mask,
     input  logic [7:0]  snapshot_bist_refused,
     input  logic [1:0]  snapshot_bist_runs,
-    input  logic        snapshot_fresh
+    input  logic        snapshot_token
 );
 
     logic       acknowledge_seen;
@@ -55,7 +55,8 @@ module rim_cdc_hclk (
     logic       write_waiting;
     logic       write_in_round;
     logic       bist_pending;
-    logic       snapshot_valid;
+    logic       copy_reset_n;
+    logic       copy_token;
     logic [5:0] changed;
     logic [5:0] nonzero;
 
@@ -143,14 +144,13 @@ module rim_cdc_hclk (
     assign config_busy = (write_waiting | write_in_round) & ~dsp_reset_seen;
 
     // The word has no reset, so it stays stable for the clk_dsp side even
-    // when hresetn cuts the request short. word_snapshot_taken tells the
-    // clk_dsp side that the snapshot of the previous round was taken here.
+    // when hresetn cuts the request short.
     always_ff @(posedge hclk) begin
         if (round_start) begin
             word_cancel_enable  <= cancel_enable;
             word_threshold      <= threshold;
             word_bist_request   <= bist_pending;
-            word_snapshot_taken <= snapshot_valid;
+            word_copy_token     <= copy_token;
         end
     end
 
@@ -160,12 +160,9 @@ module rim_cdc_hclk (
 
     // Each count is compared with the copy of the last snapshot taken, which
     // hresetn does not clear, so an event counted around that reset is seen
-    // by the first round after it. A fresh snapshot, the first that this
-    // side takes after a clk_dsp reset, counts from zero: its nonzero counts
-    // are events, and the drop to zero sets none. The copy has no reset; the
-    // clk_dsp side marks its snapshots fresh until a round has confirmed one
-    // taken, so after both resets at power-up the copy is loaded before it
-    // is compared.
+    // by the first round after it. A snapshot whose token differs from the
+    // copy's counts from zero since a datapath reset: its nonzero counts are
+    // events, and the drop to zero sets none.
     assign changed[0] = snapshot_bin_count != last_bin_count;
     assign changed[1] = snapshot_ecc_corrected != last_ecc_corrected;
     assign changed[2] = snapshot_ecc_double != last_ecc_double;
@@ -179,6 +176,19 @@ module rim_cdc_hclk (
     assign nonzero[3] = snapshot_framing_count != 16'd0;
     assign nonzero[4] = snapshot_bist_runs != 2'd0;
     assign nonzero[5] = snapshot_bist_refused != 8'd0;
+
+    // The token is reset only while both resets are low, as at power-up, so
+    // that it is never unknown. Its release by the datapath reset alone comes
+    // while hresetn holds the rounds, which leaves it unchanged.
+    assign copy_reset_n = hresetn | dsp_reset_n;
+
+    always_ff @(posedge hclk or negedge copy_reset_n) begin
+        if (!copy_reset_n) begin
+            copy_token <= 1'b0;
+        end else if (round_end) begin
+            copy_token <= snapshot_token;
+        end
+    end
 
     always_ff @(posedge hclk) begin
         if (round_end) begin
@@ -195,7 +205,6 @@ module rim_cdc_hclk (
     // first round after hresetn.
     always_ff @(posedge hclk or negedge hresetn) begin
         if (!hresetn) begin
-            snapshot_valid      <= 1'b0;
             status_events       <= 6'd0;
             bin_count           <= 16'd0;
             cancel_count        <= 16'd0;
@@ -210,7 +219,6 @@ module rim_cdc_hclk (
             status_events <= 6'd0;
 
             if (round_end) begin
-                snapshot_valid      <= 1'b1;
                 bin_count           <= snapshot_bin_count;
                 cancel_count        <= snapshot_cancel_count;
                 ecc_corrected_count <= snapshot_ecc_corrected;
@@ -221,10 +229,10 @@ module rim_cdc_hclk (
                 bist_fail_mask      <= snapshot_bist_fail_mask;
                 bist_refused_count  <= snapshot_bist_refused;
 
-                if (snapshot_fresh) begin
-                    status_events <= nonzero;
-                end else begin
+                if (snapshot_token == copy_token) begin
                     status_events <= changed;
+                end else begin
+                    status_events <= nonzero;
                 end
             end
         end

@@ -74,6 +74,13 @@ to     = ["u_cdc_hclk.u_sync_dsp_reset.stage0"]
 reason = "the hclk side learns that the clk_dsp domain is in reset, so configuration writes need not wait"
 
 [[crossing]]
+scheme = "other"
+from   = ["u_reset_sync.stage1"]
+to     = ["u_cdc_hclk.copy_token"]
+modes  = ["func"]
+reason = "the datapath reset resets the crossing's copy token only while hresetn is also low; released by the datapath reset alone, it comes while hresetn holds the rounds and the token's next state equals its state, so its timing against hclk has no effect"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["bist_start"]
 to     = ["u_bist.u_sync_start.stage0"]
@@ -86,7 +93,7 @@ reason = "four-phase request and acknowledge of the configuration round"
 
 [[crossing]]
 scheme   = "qualified"
-from     = ["u_cdc_hclk.word_threshold", "u_cdc_hclk.word_cancel_enable", "u_cdc_hclk.word_bist_request", "u_cdc_hclk.word_snapshot_taken"]
+from     = ["u_cdc_hclk.word_threshold", "u_cdc_hclk.word_cancel_enable", "u_cdc_hclk.word_bist_request", "u_cdc_hclk.word_copy_token"]
 gated_by = ["u_cdc_dsp.u_sync_request.stage1"]
 reason   = "configuration word held while the request is high, captured on the synchronized request"
 
