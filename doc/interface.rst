@@ -224,8 +224,10 @@ Both resets are active low and asserted asynchronously. ``rst_dsp_n`` is
 released inside through a two-flop synchronizer on clk_dsp. ``hresetn`` acts
 on the hclk logic directly, since the AHB fabric releases it synchronously to
 hclk. Each reset may be applied alone or with the other, in any order. At
-power-up both must be applied, since the crossing holds a copy of the last
-counts without reset, which only a datapath reset marks as unknown.
+power-up both must be applied, since the crossing keeps a copy of the last
+counts through ``hresetn`` and only a datapath reset starts a new count.
+When both are low together at power-up, a four-state simulation also
+starts the crossing from a known state.
 
 The effect of each reset alone is listed below.
 

@@ -633,19 +633,28 @@ whatever the synthesis estimate gives (2,933.28 x 1,466.64 um for the new
 netlist).
 
 A later change makes STATUS events that the datapath counts around
-``hresetn`` set their bits (interface specification, section 5). The hclk
-half of the crossing used the first round after ``hresetn`` as a baseline,
-so an event counted between the last round before the reset and that round
-set no bit. It now compares each snapshot with a copy of the last snapshot
-that it took, which has no reset. The clk_dsp half marks its snapshots
-fresh, counting from zero, until a round's word confirms that the hclk half
-took one after the datapath reset. A snapshot that ``hresetn`` cut short is
-therefore never compared with an older copy, and after both resets at
-power-up the copy is loaded before it is compared. The change adds 74
-registers without reset for the copy, one bit to the configuration word and
-one flag on clk_dsp, and removes the hclk half's two-bit BIST run count, 74
-flip-flops in all (section 7). Ports, registers, schedule and latency are unchanged, and the block is
-laid out again from synthesis with the same outline.
+``hresetn`` set their bits, and only those (interface specification,
+section 5). The hclk half of the crossing compares each snapshot with a
+copy of the last snapshot that it took, which has no reset, so ``hresetn``
+leaves it in place. Each snapshot also carries a one-bit token of the
+datapath reset that its counts start from. The first capture after a
+datapath reset takes the token opposite to the copy's, which the round's
+configuration word reports, and keeps it until the next datapath reset. A
+snapshot whose token matches the copy's is compared with the copy. One
+whose token differs counts from zero, so its nonzero counts are events and
+the drop to zero sets none. The copy's token has no hresetn reset either,
+so the first round after ``hresetn`` sets a bit only for a count made since
+the last snapshot taken, whatever point of a round the reset hit. The token
+is reset only while both resets are low, as at power-up, so that a
+four-state simulation starts from a known value. When the datapath reset
+alone releases it, ``hresetn`` is still low and holds the rounds, so the
+token's next state equals its state and the release has no timing against
+hclk. The crossing list of the sign-off configuration names this path.
+
+The crossing holds 74 registers without reset for the copy, the copy's
+token on hclk, and the token and its flag on clk_dsp. Ports, registers,
+schedule and latency are unchanged, and the block is laid out again from
+synthesis with the same outline.
 
 6.7 Spare cells
 ---------------

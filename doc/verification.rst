@@ -225,8 +225,9 @@ Three unit benches in ``tests/unit`` check behaviour that the ports cannot
 show. ``make unit`` runs them in Icarus Verilog on the units' RTL, and CI
 runs them. Each passes only with its PASS line, no FAIL line and a zero exit
 status. ``make unit-selftest`` makes each one's mutant from the RTL with
-sed (the edit must change the stated number of lines) and requires the bench
-to fail on it with the stated first failure. The benches are listed below.
+sed (the edit must change the stated number of lines), or takes the
+previous confirmation rule's two halves from ``tests/unit/mutants``, and
+requires the bench to fail on it with the stated first failure. The benches are listed below.
 
 ================================  ===========================================  ====================================
 Bench                             Checks                                       Mutant and its first failure
@@ -248,18 +249,25 @@ Bench                             Checks                                       M
                                   read back over AHB, ``irq`` with every
                                   enable set
 ``status_after_reset_tb``         ``rim_ahb_regs``, ``rim_cdc_hclk`` and       first round after ``hresetn`` sets
-                                  ``rim_cdc_dsp`` in 1,652 cases: power-up     no bit: BIN_DONE lost for an event
-                                  in both release orders, ``hresetn`` alone    0 cycles after ``hresetn``;
-                                  at 20 points of a round, both resets         snapshots not fresh after the
-                                  together in four release orders, and         first capture, taken or not: a
-                                  ``hresetn`` 0 to 60 cycles after a           case of resets in sequence fails;
+                                  ``rim_cdc_dsp`` in 2,084 cases: power-up     no bit: BIN_DONE lost for an event
+                                  in both release orders, ``hresetn`` alone    0 cycles after ``hresetn``; the
+                                  at 20 points of a round, both resets         first capture after a datapath
+                                  together in four release orders, and         reset keeps the copy's token:
+                                  ``hresetn`` 0 to 60 cycles after a           STATUS unknown after power-up;
                                   datapath reset, each with one event of       FRAMING_COUNT loaded in every
                                   each kind 0 to 29 hclk cycles after          cycle: it reads the previous count
-                                  ``hresetn`` rises; a datapath reset          right after ``hresetn``
-                                  alone. STATUS must read exactly the
-                                  event's bit, with ``irq`` and the counts.
-                                  The counters read 0 from ``hresetn``
-                                  until the first round
+                                  ``hresetn`` rises; a datapath reset          right after ``hresetn``; the copy's
+                                  alone. STATUS must read exactly the          token reset by ``hresetn`` alone:
+                                  event's bit, with ``irq`` and the counts.    all six bits set again after
+                                  The counters read 0 from ``hresetn``         ``hresetn``; the previous
+                                  until the first round. After a datapath      confirmation rule
+                                  reset with one event of each kind seen       (``tests/unit/mutants``): all six
+                                  by its first round, ``hresetn`` 0 to 32      bits set again after ``hresetn`` 0
+                                  cycles after that round's end must set       cycles after the first round
+                                  no bit (33 cases), nor with a datapath
+                                  reset 0 to 60 cycles later (366), nor
+                                  both resets together (33), and the next
+                                  event of each kind must set its bit
 ================================  ===========================================  ====================================
 
 The settle wait is the RTL's margin rather than a requirement at the ports,
@@ -312,12 +320,3 @@ design. They are listed here and not fixed.
   buffer from the one the ingress writes. That rests on the fixed schedule.
 - The FFT-start margin at the admission boundary is 2 cycles and depends on
   the FFT's remaining-cycle flag as written.
-- After a datapath reset, the clk_dsp half of the crossing marks its
-  snapshots fresh until a round's word confirms that the hclk half took
-  one. If ``hresetn`` falls after the hclk half took the first snapshot
-  after the datapath reset and before the next round's capture, a window
-  of about one round, the confirmation is lost with the reset. The first
-  round after ``hresetn`` then sets the bits of every count made since the
-  datapath reset again, although they were seen before ``hresetn``. No
-  event is lost. ``status_after_reset_tb`` places ``hresetn`` in this
-  window with no event before it, so it does not show the extra bits.

@@ -25,6 +25,7 @@ module status_after_reset_tb;
     localparam realtime HresetnLow  = 10.0;
     localparam realtime DspResetLow = 16.666;
     localparam int      SettleWait  = 75;
+    localparam int      RoundCycles = 16;
 
     logic                       hclk = 1'b0;
     logic                       clk_dsp = 1'b0;
@@ -53,6 +54,9 @@ module status_after_reset_tb;
     integer                     cases = 0;
     realtime                    dsp_stretch = 0.0;
 
+    logic                       first_round_watched = 1'b0;
+    logic [Instances-1:0][5:0]  first_round_events = '0;
+
     // ------------------------------------------------------------------------
     // Register file and crossing
     // ------------------------------------------------------------------------
@@ -62,7 +66,7 @@ module status_after_reset_tb;
         logic        word_cancel_enable;
         logic [15:0] word_threshold;
         logic        word_bist_request;
-        logic        word_snapshot_taken;
+        logic        word_copy_token;
         logic [15:0] snapshot_bin_count;
         logic [15:0] snapshot_cancel_count;
         logic [15:0] snapshot_ecc_corrected;
@@ -73,7 +77,7 @@ module status_after_reset_tb;
         logic [7:0]  snapshot_bist_fail_mask;
         logic [7:0]  snapshot_bist_refused;
         logic [1:0]  snapshot_bist_runs;
-        logic        snapshot_fresh;
+        logic        snapshot_token;
 
         logic        reg_cancel_enable;
         logic [15:0] reg_threshold;
@@ -100,7 +104,7 @@ module status_after_reset_tb;
             .word_cancel_enable      (word_cancel_enable),
             .word_threshold          (word_threshold),
             .word_bist_request       (word_bist_request),
-            .word_snapshot_taken     (word_snapshot_taken),
+            .word_copy_token         (word_copy_token),
             .snapshot_bin_count      (snapshot_bin_count),
             .snapshot_cancel_count   (snapshot_cancel_count),
             .snapshot_ecc_corrected  (snapshot_ecc_corrected),
@@ -111,7 +115,7 @@ module status_after_reset_tb;
             .snapshot_bist_fail_mask (snapshot_bist_fail_mask),
             .snapshot_bist_refused   (snapshot_bist_refused),
             .snapshot_bist_runs      (snapshot_bist_runs),
-            .snapshot_fresh          (snapshot_fresh),
+            .snapshot_token          (snapshot_token),
             .cancel_enable           (),
             .threshold               (),
             .bist_request            (),
@@ -152,7 +156,7 @@ module status_after_reset_tb;
             .word_cancel_enable      (word_cancel_enable),
             .word_threshold          (word_threshold),
             .word_bist_request       (word_bist_request),
-            .word_snapshot_taken     (word_snapshot_taken),
+            .word_copy_token         (word_copy_token),
             .snapshot_bin_count      (snapshot_bin_count),
             .snapshot_cancel_count   (snapshot_cancel_count),
             .snapshot_ecc_corrected  (snapshot_ecc_corrected),
@@ -163,7 +167,7 @@ module status_after_reset_tb;
             .snapshot_bist_fail_mask (snapshot_bist_fail_mask),
             .snapshot_bist_refused   (snapshot_bist_refused),
             .snapshot_bist_runs      (snapshot_bist_runs),
-            .snapshot_fresh          (snapshot_fresh)
+            .snapshot_token          (snapshot_token)
         );
 
         rim_ahb_regs u_ahb_regs (
@@ -197,6 +201,13 @@ module status_after_reset_tb;
             .bist_refused_count  (bist_refused_count),
             .status_events       (status_events)
         );
+
+        // Events raised while a case watches the first round
+        always @(posedge hclk) begin
+            if (first_round_watched) begin
+                first_round_events[unit] <= first_round_events[unit] | status_events;
+            end
+        end
 
     end
 
@@ -394,6 +405,9 @@ module status_after_reset_tb;
     integer  sequence_cases = 0;
     integer  dsp_cases = 0;
     integer  held_cases = 0;
+    integer  first_round_hresetn_cases = 0;
+    integer  first_round_sequence_cases = 0;
+    integer  first_round_both_cases = 0;
 
     task automatic power_up;
         logic [Instances-1:0][31:0] status_word;
@@ -620,6 +634,138 @@ module status_after_reset_tb;
         end
     endtask
 
+    // A clk_dsp side reset, then one event of each kind, all counted before
+    // the first round after it. The edge at which irq rises is taken as the
+    // end of that round, and the task returns `offset` hclk cycles later.
+    task automatic first_round(input string what, input int index, input int offset);
+        realtime dsp_rise;
+
+        shift_dsp_phase(index);
+        ahb_write(IrqEnable, 32'h3F);
+        ahb_write(Status, 32'h3F);
+        expect_status({what, ", STATUS cleared before the clk_dsp side reset"}, 6'h00);
+
+        reset_dsp_side(DspResetLow, dsp_rise);
+        first_round_events = '0;
+        first_round_watched = 1'b1;
+        raise_events(6'h3F);
+
+        for (int wait_cycle = 0; wait_cycle < SettleWait && irq[0] !== 1'b1; wait_cycle++) begin
+            @(posedge hclk or posedge irq[0]);
+        end
+        if (irq[0] !== 1'b1) begin
+            $display("FAIL %s: irq did not rise after the clk_dsp side reset released at %0t",
+                     what, dsp_rise);
+            failures = failures + 1;
+        end
+        repeat (offset) @(posedge hclk);
+    endtask
+
+    task automatic expect_first_round(input string what);
+        for (int unit = 0; unit < Instances; unit++) begin
+            if (first_round_events[unit] !== 6'h3F) begin
+                $display("FAIL %s, instance %0d: the first round raised STATUS events %h, expected 3f",
+                         what, unit, first_round_events[unit]);
+                failures = failures + 1;
+            end
+        end
+    endtask
+
+    // hresetn at each cycle from the end of that first round to two rounds
+    // later. Counts that STATUS has already shown must not set their bits
+    // again, and the next event of each kind must.
+    task automatic hresetn_after_first_round;
+        realtime rise_time;
+        string   what;
+
+        for (int offset = 0; offset <= 2 * RoundCycles; offset++) begin
+            what = $sformatf("first round seen, hresetn %0d cycles after its end", offset);
+            first_round(what, offset, offset);
+            first_round_watched = 1'b0;
+            reset_hclk_side(HresetnLow, rise_time);
+            expect_first_round(what);
+            ahb_write(IrqEnable, 32'h3F);
+            repeat (SettleWait) @(posedge hclk);
+            expect_status(what, 6'h00);
+            expect_counts(what);
+
+            what = {what, ", then an event of each kind"};
+            raise_events(6'h3F);
+            repeat (SettleWait) @(posedge hclk);
+            expect_status(what, 6'h3F);
+            expect_counts(what);
+            first_round_hresetn_cases = first_round_hresetn_cases + 1;
+        end
+    endtask
+
+    // As above, then the clk_dsp side reset `gap` cycles after hresetn rose
+    // and one event. The event brings its count back to 1, the value that
+    // the first round brought in, and must still set its bit.
+    task automatic datapath_reset_after_first_round;
+        realtime hclk_rise;
+        realtime dsp_rise;
+        int      index;
+        int      offset;
+        string   what;
+
+        for (int gap = 0; gap <= 60; gap++) begin
+            for (int kind = 0; kind < 6; kind++) begin
+                index = gap * 6 + kind;
+                offset = index % (2 * RoundCycles + 1);
+                what = $sformatf("first round seen, hresetn %0d cycles after its end, clk_dsp side reset %0d cycles after hresetn rose, then a %s event",
+                                 offset, gap, kind_name(kind));
+                first_round(what, index, offset);
+                first_round_watched = 1'b0;
+                reset_hclk_side(HresetnLow, hclk_rise);
+                expect_first_round(what);
+                fork
+                    ahb_write(IrqEnable, 32'h3F);
+                    begin
+                        repeat (gap) @(posedge hclk);
+                        reset_dsp_side(DspResetLow, dsp_rise);
+                        raise_events(6'd1 << kind);
+                    end
+                join
+                repeat (SettleWait) @(posedge hclk);
+                expect_status(what, 6'd1 << kind);
+                expect_counts(what);
+                first_round_sequence_cases = first_round_sequence_cases + 1;
+            end
+        end
+    endtask
+
+    // Both resets together at each cycle from the end of that first round.
+    // The events after them bring every count back to 1.
+    task automatic both_resets_after_first_round;
+        realtime hclk_rise;
+        realtime dsp_rise;
+        string   what;
+
+        for (int offset = 0; offset <= 2 * RoundCycles; offset++) begin
+            what = $sformatf("first round seen, both resets %0d cycles after its end", offset);
+            first_round(what, offset + 5, offset);
+            first_round_watched = 1'b0;
+            fork
+                begin
+                    reset_hclk_side(HresetnLow, hclk_rise);
+                    ahb_write(IrqEnable, 32'h3F);
+                end
+                reset_dsp_side(DspResetLow, dsp_rise);
+            join
+            expect_first_round(what);
+            repeat (SettleWait) @(posedge hclk);
+            expect_status(what, 6'h00);
+            expect_counts(what);
+
+            what = {what, ", then an event of each kind"};
+            raise_events(6'h3F);
+            repeat (SettleWait) @(posedge hclk);
+            expect_status(what, 6'h3F);
+            expect_counts(what);
+            first_round_both_cases = first_round_both_cases + 1;
+        end
+    endtask
+
     initial begin
         $timeformat(-9, 3, " ns", 0);
 
@@ -629,12 +775,17 @@ module status_after_reset_tb;
         both_resets;
         resets_in_sequence;
         dsp_reset_alone;
+        hresetn_after_first_round;
+        datapath_reset_after_first_round;
+        both_resets_after_first_round;
 
-        cases = power_up_cases + hresetn_cases + held_cases + both_cases + sequence_cases + dsp_cases;
-        $display("status_after_reset_tb: %0d cases, power-up %0d, hresetn alone %0d, counters held %0d, both resets %0d, resets in sequence %0d, clk_dsp side alone %0d",
-                 cases, power_up_cases, hresetn_cases, held_cases, both_cases, sequence_cases, dsp_cases);
+        cases = power_up_cases + hresetn_cases + held_cases + both_cases + sequence_cases + dsp_cases
+              + first_round_hresetn_cases + first_round_sequence_cases + first_round_both_cases;
+        $display("status_after_reset_tb: %0d cases, power-up %0d, hresetn alone %0d, counters held %0d, both resets %0d, resets in sequence %0d, clk_dsp side alone %0d, hresetn after the first round %0d, then the clk_dsp side reset %0d, both resets after the first round %0d",
+                 cases, power_up_cases, hresetn_cases, held_cases, both_cases, sequence_cases, dsp_cases,
+                 first_round_hresetn_cases, first_round_sequence_cases, first_round_both_cases);
         if (failures == 0) begin
-            $display("PASS status_after_reset_tb: in %0d cases each event after a reset set exactly its STATUS bit, and the counters held their reset values until the first round",
+            $display("PASS status_after_reset_tb: in %0d cases each event after a reset set exactly its STATUS bit, no count already shown set its bit again after hresetn, and the counters held their reset values until the first round",
                      cases);
         end else begin
             $display("FAIL status_after_reset_tb: %0d checks failed", failures);

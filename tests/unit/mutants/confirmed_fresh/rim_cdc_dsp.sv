@@ -1,6 +1,10 @@
 // ============================================================================
-// rim_cdc_dsp.sv : clk_dsp half of the register crossing
+// rim_cdc_dsp.sv : clk_dsp half, previous confirmation rule (mutant)
 // ============================================================================
+
+// The crossing as it stood before the copy token, with today's port names.
+// The snapshot confirmation can be cleared by hresetn after the snapshot was
+// taken, so status_after_reset_tb must fail on it.
 
 module rim_cdc_dsp (
     input  logic        clk,

@@ -1,6 +1,10 @@
 // ============================================================================
-// rim_cdc_hclk.sv : hclk half of the register crossing
+// rim_cdc_hclk.sv : hclk half, previous confirmation rule (mutant)
 // ============================================================================
+
+// The crossing as it stood before the copy token, with today's port names.
+// The snapshot confirmation can be cleared by hresetn after the snapshot was
+// taken, so status_after_reset_tb must fail on it.
 
 module rim_cdc_hclk (
     input  logic        hclk,
