@@ -106,7 +106,8 @@ lacks the STATUS repair, and run 029 replaces it.
 RTL freeze is declared at commit d8d2fb0 (doc/spec.rst, section 6.6), and
 the outline is in the locked limits (die at most 4,421,300 um2). Two RTL
 changes came after it, each with its reason in section 6.6: the covariance
-exponent (release 1.2) and the STATUS repair (df9f98b). Revision B's RTL is
+exponent (release 1.2) and the STATUS crossing's copy of the last counts
+with its token (df9f98b, 560d7a1). Revision B's RTL is
 revision A's with eco/rim_projection.patch.
 
 Open:
@@ -128,9 +129,6 @@ Open:
   mend a net.
 - Hold at fast keeps little more than the repair's 0.05 ns margin: +0.051
   ns with fill in revision A.
-- An `hresetn` within about one round after the first round that follows a
-  datapath reset makes the counts since that reset set their STATUS bits
-  again (verification plan, section 5). No event is lost.
 - Two mutants survive the block's bench, which sign-off's `mutants` check
   runs (29 of 30 caught, 19 of 20 in control logic): `settle_count[1]`
   stuck at 1 and `round_end` stuck at 1 in the load of FRAMING_COUNT. The
@@ -169,8 +167,8 @@ run --early` on the placed database, and the project's own netlist checks
 with their self-tests, four at a time: a scan shift simulation through all
 8 chains of the placed netlist, a four-state simulation in which no control
 output is unknown after reset, and the spare cell check. With the two halves
-side by side, `.ci/run` took 12.7 minutes (exit 0) in a clean clone with
-an empty HOME at commit 3dfb579, beside a layout run.
+side by side, `.ci/run` took 11.2 minutes (exit 0) in a clean clone with
+an empty HOME at commit d7cb0f3, beside a layout run.
 
 Other targets:
 
