@@ -44,21 +44,6 @@ proc eco_start_incremental {} {
 }
 
 # ============================================================================
-# Setup repair
-# ============================================================================
-
-# Sizing and pin swaps go first. Buffering then builds its trees from the
-# global routes loaded from the guides, and on a net whose pin lies on a
-# gcell edge outside its guides it stops with RSZ-0074 (run 031, round 12),
-# so such a stop ends only the buffering pass and the sizing pass stands.
-proc eco_repair_setup {args} {
-    repair_timing -setup {*}$args -skip_buffering
-    if {[catch {repair_timing -setup {*}$args} message]} {
-        puts "ECO: setup repair with buffering stopped: $message"
-    }
-}
-
-# ============================================================================
 # Legalization
 # ============================================================================
 
