@@ -41,6 +41,13 @@ proc eco_start_incremental {} {
     set_global_routing_layer_adjustment Metal3        0.50
     set_global_routing_layer_adjustment Metal4-Metal5 0.15
     global_route -start_incremental
+
+    # The resizer would build its buffer trees from the global routes loaded
+    # from the guides, and in run 031 guides that missed a pin of several
+    # projection nets stopped the repair with RSZ-0074. Nets that the repair
+    # changes are estimated from placement instead, and every other net
+    # keeps its extracted parasitics.
+    est::set_parasitics_src placement
 }
 
 # ============================================================================
