@@ -63,7 +63,7 @@ eco_start_incremental
 mend_clock_slew 0.23 1 {} 1 200
 
 repair_design -slew_margin 20 -cap_margin 15
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+eco_repair_setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 report_stage "Repaired"
 

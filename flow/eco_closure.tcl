@@ -335,8 +335,8 @@ puts "Weak drivers on near-critical paths resized: $weak_drivers, buffered: $wea
 # revision B, whose metal-only ECO reroutes about 155 nets and can resize
 # nothing. Gates are resized before any buffer is added.
 set_dont_use [get_lib_cells */sg13g2_buf_1]
-repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffering
-repair_timing -setup -setup_margin 0.15 -repair_tns 100
+eco_repair_setup -setup_margin 0.15 -repair_tns 100 -skip_buffering
+eco_repair_setup -setup_margin 0.15 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 puts [format "Repaired: setup WNS %.3f TNS %.3f ns at slow, hold WNS %.3f ns at slow, %.3f ns at fast" \
           [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \

@@ -41,13 +41,26 @@ proc eco_start_incremental {} {
     set_global_routing_layer_adjustment Metal3        0.50
     set_global_routing_layer_adjustment Metal4-Metal5 0.15
     global_route -start_incremental
+}
 
-    # The resizer would build its buffer trees from the global routes loaded
-    # from the guides, and in run 031 guides that missed a pin of several
-    # projection nets stopped the repair with RSZ-0074. Nets that the repair
-    # changes are estimated from placement instead, and every other net
-    # keeps its extracted parasitics.
-    est::set_parasitics_src placement
+# ============================================================================
+# Setup repair
+# ============================================================================
+
+# On a routed layout the resizer builds its buffer trees from routes that the
+# incremental global router takes from the wires. In run 031's second round
+# the tree of u_projection/_04714_ missed one of its pins, and the removal of
+# buffers on that path stopped repair_timing with RSZ-0074. The repair then
+# goes on with sizing and pin swaps, which build no tree, and keeps the
+# moves made before the stop.
+proc eco_repair_setup {args} {
+    if {[catch {repair_timing -setup {*}$args} message]} {
+        if {![string match *RSZ-0074* $message]} {
+            error $message
+        }
+        puts "ECO: setup repair stopped with RSZ-0074, repeated with sizing and pin swaps"
+        repair_timing -setup {*}$args -sequence "sizeup,swap"
+    }
 }
 
 # ============================================================================
