@@ -585,7 +585,10 @@ detailed routing, and a net over its stage's target is mended in the tree.
 A buffer takes the next size up to ``buf_16``, and a ``buf_16`` gets a
 second ``buf_16`` halfway to its farthest load, which takes every load
 nearer to it than to the driver. The port's first buffer moves beside the
-pin. Only nets over 300 um are mended, and the macro tree is left whole
+pin. Only nets over 300 um are mended before routing, where a short net's
+slow edge comes from the estimate's view of its pins, and nets over 200 um
+in the routed rounds, whose edges are extracted (in run 029 a 274 um net
+left at 0.232 ns read 0.245 ns with fill). The macro tree is left whole
 because delay cells at its root set its lead. The targets are 0.20 ns at
 the clock tree stage and 0.22 ns after global routing on their estimates,
 and 0.23 ns on the extraction of the routed rounds, where a new buffer is
@@ -813,6 +816,13 @@ margin for the capacitance that the fill adds. The closure then mends
 every data pin whose edge passes 1.0 ns on the grounded-fill extraction
 with its capacitance raised by 10%. It sizes the driver first, and adds a
 buffer where the library has no stronger variant or the wire is long.
+
+Setup repair in the routed rounds and the closure builds its buffer trees
+from routes that the incremental global router takes from the wires. Where
+such a tree misses a pin, repair stops with RSZ-0074 (run 031's second
+round, on a projection net whose pin access point lies on a gcell edge).
+The repair then goes on with sizing and pin swaps only and keeps the moves
+made before the stop.
 
 The closure keeps off clock nets. ``buf_16`` has no stronger variant and
 ``slgcp_1`` is the library's only clock gate, so a buffer after either
