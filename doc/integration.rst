@@ -123,8 +123,8 @@ and matters where the chip's timing reads the block's netlist and SPEF
 flat.
 
 The views of the current layout, the SPEF of each corner in both bounds
-and the Liberty models, were built for both revisions from runs 029 and 030
-and read back (``make views``): three timing models of 512 arc sets and
+and the Liberty models, were built for both revisions from run 031 and
+read back (``make views``): three timing models of 512 arc sets and
 1,021 arcs each, every model written in a session that holds only its own
 corner, the constraints of both modes, and the SPEF of each corner with and
 without fill.
@@ -265,7 +265,7 @@ beside the block, other than the wires to its pins, must therefore keep
 TopMetal1 (TM1Fil.c), and chip Activ 0.21 um (AFil.c1).
 
 The kit's density deck, run over the outline of each filled GDS of runs
-029 and 030, found no marker on any local or
+029 and 030, and again of run 031, found no marker on any local or
 global rule of Activ, GatPoly, Metal1 to Metal5 or TopMetal1. Its only
 marker is TopMetal2's global minimum (TM2.c), which the chip's TopMetal2
 straps and fill must meet over the whole die. The table gives the global
@@ -300,8 +300,11 @@ Liberty models are made from the filled extraction and the fast model from
 the unfilled one, and each model states its bound in its first lines.
 Setup must be judged on the slow model and hold on the fast one.
 
-The bounded timing of the current layouts (runs 029 and 030) gave the
-figures below, against the same sessions without fill. Over all nets the
+The bounded timing of the layouts of runs 029 and 030, before the copy
+token, gave the figures below, against the same sessions without fill.
+The current layout (run 031) reads -0.011 ns of setup with fill on one
+path and two pins at 1.00 and 1.01 ns, and is not closed
+(runs/031-record.rst). Over all nets the
 fill adds 8.94% of capacitance.
 
 ==================================  ============  ============  ============

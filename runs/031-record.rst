@@ -51,8 +51,7 @@ The second routed round stopped with::
 In the routed rounds the resizer builds its buffer trees from routes that
 the incremental global router takes from the wires. The access point of
 the net's load ``_29566_/B`` lies at x = 1,677.6 um, on a gcell edge. A
-fresh ``global_route`` in the same session (which read the routes from the
-wires in 2 s), a shifted ``-grid_origin``, the parasitics source set to
+plain ``global_route`` call in the same session (which returned in 2 s), a shifted ``-grid_origin``, the parasitics source set to
 placement and ``-skip_buffering`` all stopped the same way. A trial with
 ``-sequence "sizeup,swap"`` ran through. The setup repair of the routed
 rounds and the closure now repeats with sizing and pin swaps when it stops

@@ -50,3 +50,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,std_cell_
 029a,2026-12-28,04a6434,record,0.386,0.000,0.058,0,0,4324446,1047664,,layout of the STATUS repair from a fresh clone (df9f98b; resumed at 94e005a from routed round 1 after the closure stopped on a clock pin at 0.255 ns; at 04a6434 from the final stage after sign-off parasitics failed on spare_06_02_tie_0_net); SIGNOFF PASS 29 checks with lock; filled setup +0.199 hold +0.051; 0 data pins over 1.0 ns (slowest 0.907 ns); clock-slew pass (slowest 0.245 ns); scan 5597
 029b,2026-12-28,04a6434,record,-0.173,,,0,,4324446,1047664,,revision B of 029a: electrical failed (flag register D 1.147 ns over 426 um from the decoder's nor2b_1) and setup -0.173 ns on projection_slot to ecc_double; sign-off stopped
 030b,2026-12-28,33a185f,record,0.387,0.000,0.058,0,0,4324446,1047664,,revision B made again on 029a's base with the flag register fed through spare_04_04_buf; SIGNOFF PASS 30 checks with lock; figures written to runs/signoff.csv; filled setup +0.189 hold +0.051; 0 of 150 cells changed; density pass; XOR empty on 12 layers; views of both revisions read back
+031a,2026-12-29,6fb432d,record,0.017,0.000,0.056,0,0,4324446,1046693,,layout of the copy token from a fresh clone (560d7a1; resumed at 70a338b and 9f861ac after RSZ-0074 stopped the second routed round, and at 6fb432d with the sizing fallback); SIGNOFF PASS 29 checks with lock; filled timing fails: setup -0.011 ns on t_im[5] to scaled_ri[9] through 40 rebuffer cells and 2 pins at 1.00 and 1.01 ns; clock-slew check not run; scan 5597
+031b,2026-12-29,6fb432d,record,0.017,0.000,0.056,0,0,4324446,1046693,,revision B of 031a: SIGNOFF PASS 30 checks with lock; 0 of 150 cells changed; density pass; XOR empty on 12 layers; filled timing fails as in 031a; views of both revisions read back
+032a,2026-12-29,17a4768,final,-0.020,-0.020,0.061,0,,4324446,,,second closure round on a copy of 031a (branch work, not merged): closure claimed +0.125 ns, final read -0.020 ns on the same path; stopped during sign-off

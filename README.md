@@ -8,7 +8,7 @@ programmed threshold, and runs a 256-point Doppler FFT on each channel. It is
 one flat block in IHP SG13G2 with eight SRAM macros, a 120 MHz datapath clock
 and an AHB-Lite register file on a 100 MHz clock.
 
-![Revision A of run 029 with its fill: Metal3 fill in beige under the cells, registers in red, other cells in blue, macros in green, TopMetal1 straps in orange](runs/029-final.png)
+![Revision A of run 031 with its fill: Metal3 fill in beige under the cells, registers in red, other cells in blue, macros in green, TopMetal1 straps in orange](runs/031-final.png)
 
 Two revisions ship. Revision A passes both samples of a chirp-buffer word
 with an uncorrectable error to the projection; revision B zeroes them. Both
@@ -20,62 +20,49 @@ every base-layer mask.
 
 ## Current layout
 
-The current layout carries the RTL repair of STATUS events after `hresetn`
-(doc/spec.rst, section 6.6). It was laid out again from synthesis with the
-constraints, flow and fill of release 1.3's work: transition limits of
-1.0 ns on every data pin and 0.25 ns on every pin of both clock networks,
-at every corner and with the fill (doc/spec.rst, sections 5.2 and 6.10).
-Revision A is run 029, `make signoff SIGNOFF_FLAGS=--record` in a fresh
-clone made where `signoff lock` finds the locked limits, with an empty
-`build/`, on 6 threads. Revision B is run 030, its ECO made again on run
-029's base at 33a185f and signed off with `--record`
-(runs/029-record.rst). Three flow changes came out of these runs and were
-made in them:
+The current layout carries the STATUS crossing's copy token (doc/spec.rst,
+section 6.6), laid out again from synthesis with the constraints, flow and
+fill of release 1.3's work. It is run 031, `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone made where `signoff lock` finds
+the locked limits, with an empty `build/`, on 6 threads, resumed in the
+same build at 6fb432d after the routed rounds' setup repair stopped with
+RSZ-0074 (runs/031-record.rst). Two flow changes came out of it:
 
-- The routed rounds may split a clock net with a second buffer, since
-  routing took one net from 0.197 ns to 0.259 ns (section 6.5).
-- The final stage encodes again any wire that extraction's ordering leaves
-  in pieces, which made sign-off's `parasitics` fail on one spare tie net
-  (section 6.4).
-- Revision B's flag register takes the decoder's double-error bit through
-  a spare buffer beside its driver, since the placement put the two 426 um
-  apart (section 8).
+- The routed rounds split a clock net behind a `buf_16` from 200 um, on
+  extracted edges (section 6.5).
+- Setup repair in the routed rounds and the closure goes on with sizing
+  and pin swaps when buffering stops with RSZ-0074 (section 6.10).
 
 Both sign-off runs ended SIGNOFF PASS with the lock compared: `SIGNOFF
-PASS rim: 29 passed` (runs/029-signoff-rim.txt) and `SIGNOFF PASS rim_revb: 30 passed` (runs/030-signoff-rim_revb.txt),
-with drc running the kit's 862 rules on each filled GDS. Every project
-check passed on both layouts. A single `make signoff` from a clean clone
-at the last commit is not run (Open).
+PASS rim: 29 passed` (runs/031-signoff-rim.txt) and `SIGNOFF PASS
+rim_revb: 30 passed` (runs/031-signoff-rim_revb.txt), with drc running
+the kit's 862 rules on each filled GDS. The project's filled timing fails
+on both layouts, so the layout is not closed (Open). Figures are from run
+031 at commit 6fb432d and are listed below.
 
-Figures are from run 029 for revision A and from run 030 for revision B
-(runs/029-record.rst), and are listed below.
-
-| Target | Limit | Revision A (run 029) | Revision B (run 030) | Source |
+| Target | Limit | Revision A (run 031) | Revision B (run 031) | Source |
 |---|---|---|---|---|
 | Sustained rate; latency | one bin per 4,400 cycles; constant, at most 6,500 cycles | 4,400; 5,648, spread 0 | 4,400; 5,648, spread 0 | sign-off `bench` |
-| Setup, all corners, func and shift, no fill | 0 ns or better | +0.386 ns (slow, func) | +0.387 ns | sign-off `slack` |
-| Hold, all corners, both modes, no fill | 0 ns or better | +0.058 ns (fast) | +0.058 ns | sign-off `slack` |
-| Setup with fill, slow, func | 0 ns or better | +0.199 ns | +0.189 ns | `make filled-timing` |
-| Hold with fill, fast, func and shift | 0 ns or better | +0.051 ns | +0.051 ns | `make filled-timing` |
-| Data pins over 1.0 ns, with fill at slow and fast and without fill at every corner | 0 | 0 | 0 | `make filled-timing`, sign-off `electrical` |
-| Slowest data edge with fill, slow, func | 1.0 ns | 0.907 ns (`place26032/A`); release 1.2: 2.463 ns | 0.907 ns | runs/025-trial/trial_case.tcl |
-| Clock pins over 0.25 ns with fill, slow, typical and fast, func and shift | 0 | 0 of 8,939 | 0 of 8,939 | `make clock-slew` |
-| Slowest clock-path edge with fill, slow / typical / fast | 0.25 ns | 0.245 / 0.203 / 0.172 ns | 0.245 / 0.203 / 0.172 ns | `make clock-slew` |
-| SRAM clock lead with fill, slow; macro hold at fast | 0.70 to 1.30 ns; 0 ns or better | 1.022 to 1.126 ns; +0.187 ns | 1.022 to 1.126 ns; +0.187 ns | `make filled-timing` |
-| Activ density | 35% to 55% globally, 25% to 65% per window | 37.81%, windows 31.7% to 40.1% | the same fill | `make density-check` |
-| Metal1 to Metal5 density | 35% to 60% globally, 25% to 75% per window | 38.06% to 43.70%, windows 26.66% to 51.86% | 38.06% to 43.69%, windows 26.66% to 51.86% | `make density-check`, `density-check-revb` |
-| TopMetal1 density | 25% to 70% globally | 29.81% | 29.81% | `make density-check` |
+| Setup, all corners, func and shift, no fill | 0 ns or better | +0.017 ns (slow, func) | +0.017 ns | sign-off `slack` |
+| Hold, all corners, both modes, no fill | 0 ns or better | +0.056 ns (fast) | +0.056 ns | sign-off `slack` |
+| Setup with fill, slow, func | 0 ns or better | **-0.011 ns (fails)** | **-0.011 ns (fails)** | `make filled-timing` |
+| Hold with fill, fast, func and shift | 0 ns or better | +0.025 ns | +0.025 ns | `make filled-timing` |
+| Data pins over 1.0 ns, with fill at slow | 0 | **2 (1.00 and 1.01 ns, fails)** | **2 (fails)** | `make filled-timing` |
+| Data pins over 1.0 ns without fill, every corner | 0 | 0 | 0 | sign-off `electrical` |
+| Clock pins over 0.25 ns | 0 | 0 of 8,961 on the final extraction (slowest 0.198 ns); with fill not measured | not measured | final stage report; `make clock-slew` not run |
+| SRAM clock lead with fill, slow; macro hold at fast | 0.70 to 1.30 ns; 0 ns or better | 0.937 to 1.002 ns; +0.167 ns | 0.937 to 1.002 ns; +0.167 ns | `make filled-timing` |
+| Activ, Metal1 to Metal5 and TopMetal1 density | the kit's rules | pass | pass | `make density-check`, `density-check-revb` |
 | Front-end layers of A and B, fill included | identical | | XOR empty on 12 layers | `make gds-xor` |
-| DRC and LVS on the filled GDS | clean, no waiver | 0 violations with the kit's 862 rules; LVS clean | 0 violations with the kit's 862 rules; LVS clean | sign-off `drc`, `lvs` |
-| Frozen layout (revision B) | base layers, placement, clock tree, ports, pins, pin order, outline | | pass, no exception | sign-off `frozen` |
-| ECO cells added, moved, resized or removed | at most 150 | | 0 by the project's count and by sign-off's (269 pins rewired, one general spare buffer used) | `scripts/eco_cell_count.py`, sign-off `frozen`, `goals` |
+| DRC and LVS on the filled GDS | clean, no waiver | 0 violations with the kit's 862 rules; LVS clean | the same | sign-off `drc`, `lvs` |
+| Frozen layout (revision B) | base layers, placement, clock tree, ports, pins, pin order, outline | | pass | sign-off `frozen` |
+| ECO cells added, moved, resized or removed | at most 150 | | 0 | `scripts/eco_cell_count.py`, sign-off `frozen`, `goals` |
 | Scan | 8 chains, shift through every chain | 5,597 flip-flops shifted | 5,597 | `scan_shift_sim.py` |
-| Utilization | 52% within 1 point | 52.1% | | `make floorplan-final-check` |
-| Power, workload; static drop | none; at most 3% | 59.63 mW; 0.108% | 59.64 mW; 0.108% | sign-off `power`, `ir` |
-| Cells | about 31,000 (estimate) | 60,413 after synthesis | 60,791 after synthesis | sign-off `size` |
+| Utilization | 52% within 1 point | 52.0% | | sign-off `placement` |
+| Power, workload; static drop | none; at most 3% | 59.89 mW; 0.091% | 59.90 mW | sign-off `power`, `ir` |
+| Cells | about 31,000 (estimate) | 60,418 after synthesis | 60,799 after synthesis | sign-off `size` |
 
-Sign-off's other checks passed as listed in the excerpts
-(runs/029-signoff-rim.txt, runs/030-signoff-rim_revb.txt).
+The layout of runs 029 and 030 (commit 2e3ed27, runs/029-record.rst), the
+last with every project check passing, predates the copy token.
 
 ## Releases
 
@@ -112,25 +99,26 @@ revision A's with eco/rim_projection.patch.
 
 Open:
 
-- No single `make signoff` from a clean clone at the last commit is run.
-  Revision A's figures are from run 029, a fresh clone at df9f98b resumed
-  in the same build at 94e005a (routed rounds) and 04a6434 (final stage).
-  Revision B's are from run 030, its ECO, sign-off and checks made again at
-  33a185f on a copy of run 029's build. The release is `make signoff
-  SIGNOFF_FLAGS=--release` in a clean clone of the commit that holds this
-  record, about three hours on 6 threads.
+- The current layout is not closed. In run 031 the project's filled
+  timing fails on both revisions: setup -0.011 ns with fill on
+  `u_projection/t_im[5]` to `scaled_ri[9]`, a path through 40 rebuffer
+  cells that repair after global routing strung, and two pins at 1.00 and
+  1.01 ns on `cg_covariance.enable`. A second closure round (run 032, not
+  merged) made the path worse (-0.020 ns). The next run should remove the
+  rebuffer chains on near-critical paths before the routed rounds; it has
+  not been run. The clock-slew check with fill was not run on run 031
+  (runs/031-record.rst).
+- No release run is made of the current layout. Run 031 was resumed in its
+  build at 6fb432d from the first routed round, and the commits after it
+  change no input of the layout.
 - Sign-off's `electrical` does not apply the SDC's `-clock_path` limit to
   clock pins (OpenSTA's check leaves them out). signoff/pending holds it as
   a `tool:` row under the project key `electrical-clock-path`, and the
   clock-slew check stands in.
-- One clock net, from `clkbuf_5_29_0_cg_covariance.gated_clock` to
-  `clock_mend28169`, reads 0.245 ns at slow with fill, 0.005 ns under the
-  limit. It is 274 um long, under the 300 um from which the tree stages
-  mend a net.
-- Hold at fast keeps little more than the repair's 0.05 ns margin: +0.051
-  ns with fill in revision A.
+- Hold at fast keeps little of the repair's 0.05 ns margin: +0.025 ns
+  with fill in run 031.
 - Two mutants survive the block's bench, which sign-off's `mutants` check
-  runs (29 of 30 caught, 19 of 20 in control logic): `settle_count[1]`
+  runs (29 of 30 caught, 19 of 20 in control logic, run 031): `settle_count[1]`
   stuck at 1 and `round_end` stuck at 1 in the load of FRAMING_COUNT. The
   unit benches catch both (verification plan, section 3.1).
 - Fill is timed as grounded wires, an upper bound for floating fill, and
