@@ -155,8 +155,8 @@ run --early` on the placed database, and the project's own netlist checks
 with their self-tests, four at a time: a scan shift simulation through all
 8 chains of the placed netlist, a four-state simulation in which no control
 output is unknown after reset, and the spare cell check. With the two halves
-side by side, `.ci/run` took 11.2 minutes (exit 0) in a clean clone with
-an empty HOME at commit d7cb0f3, beside a layout run.
+side by side, `.ci/run` took 12.3 minutes (exit 0) in a clean clone with
+an empty HOME at commit c279d59.
 
 Other targets:
 
