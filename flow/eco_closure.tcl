@@ -153,8 +153,11 @@ for {set pass 1} {$pass <= 3 && [llength $pending]} {incr pass} {
     }
 }
 
-# A net still over gets a buf_8 for all its loads: beside the driver, or
-# halfway to the loads where they lie over 200 um away.
+# A net still over gets a buf_8 for all its loads. Beside a gate that has no
+# stronger variant, so that the gate drives a short stub and the buf_8 the
+# long wire: run 031 put the buffer halfway to loads 490 um away, and the
+# nand2_2 of cg_covariance.enable then drove 315 um to it at 1.00 ns of slew
+# with fill. A macro output's buffer goes halfway to loads over 200 um away.
 set still_over {}
 foreach name $pending {
     set driver [net_driver $name]
@@ -176,7 +179,8 @@ foreach name $still_over {
     }
     set x [expr {$x_sum / [llength $loads]}]
     set y [expr {$y_sum / [llength $loads]}]
-    if {abs($x - $driver_x) + abs($y - $driver_y) > 200} {
+    set macro_driver [[[sta::sta_to_db_pin $driver] getInst] isBlock]
+    if {$macro_driver && abs($x - $driver_x) + abs($y - $driver_y) > 200} {
         set location [list [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]]
     } else {
         set location [list $driver_x $driver_y]

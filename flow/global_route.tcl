@@ -15,6 +15,115 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
 # ============================================================================
+# Repair chains
+# ============================================================================
+
+# Setup repair on the global-route estimate strings its own buffers
+# (rebuffer*) in series, each driving only the next, and then cannot mend
+# the path they lengthen. In run 031 it left runs of up to 31 on projection
+# paths: the worst path after global routing was -1.21 ns through 40 of
+# them, and the path that missed timing with fill in the end ran through the
+# same cells. A fanout-1 buffer is a data buffer whose output drives one
+# input pin and no port; a run is a series of them, listed from the
+# driver's side.
+proc fanout1_buffer {inst} {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm X] getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL" || [$in_net getSigType] eq "CLOCK"} {
+        return 0
+    }
+    if {[llength [$out_net getBTerms]] != 0} {
+        return 0
+    }
+    set loads 0
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return [expr {$loads == 1}]
+}
+
+proc buffer_runs {} {
+    set block [ord::get_db_block]
+    set next [dict create]
+    set has_previous [dict create]
+    set links {}
+    foreach inst [$block getInsts] {
+        if {[fanout1_buffer $inst]} {
+            lappend links $inst
+        }
+    }
+    set is_link [dict create]
+    foreach inst $links {
+        dict set is_link [$inst getName] 1
+    }
+    foreach inst $links {
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set load [$iterm getInst]
+                if {[dict exists $is_link [$load getName]]} {
+                    dict set next [$inst getName] [$load getName]
+                    dict set has_previous [$load getName] 1
+                }
+            }
+        }
+    }
+    set runs {}
+    foreach inst $links {
+        set name [$inst getName]
+        if {[dict exists $has_previous $name]} {
+            continue
+        }
+        set run [list $name]
+        while {[dict exists $next $name]} {
+            set name [dict get $next $name]
+            lappend run $name
+        }
+        lappend runs $run
+    }
+    return $runs
+}
+
+# Repair's own buffers (rebuffer*) in runs of at least min_length fanout-1
+# buffers are removed. remove_buffers with an empty or unmatched list strips
+# every buffer, the clock tree too, so an empty list removes nothing and a
+# name that matches no cell stops the stage.
+proc remove_rebuffer_chains {min_length} {
+    set block [ord::get_db_block]
+    set names {}
+    set longest 0
+    set chains 0
+    foreach run [buffer_runs] {
+        set longest [expr {max($longest, [llength $run])}]
+        if {[llength $run] < $min_length} {
+            continue
+        }
+        set found 0
+        foreach name $run {
+            if {[string match rebuffer* [lindex [split $name /] end]]} {
+                lappend names $name
+                set found 1
+            }
+        }
+        incr chains $found
+    }
+    puts "Runs of fanout-1 buffers: longest [set longest], $chains of $min_length or more with [llength $names] repair buffers"
+    if {[llength $names] == 0} {
+        return 0
+    }
+    set instances [get_cells $names]
+    if {[llength $instances] != [llength $names]} {
+        error "remove_rebuffer_chains: [llength $names] names matched [llength $instances] cells"
+    }
+    remove_buffers {*}$instances
+    return [llength $names]
+}
+
+# ============================================================================
 # Layers
 # ============================================================================
 
@@ -70,6 +179,16 @@ global_route -end_incremental -congestion_report_file $reports/groute_congestion
 # margins are wider than at the clock tree stage.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.20 -repair_tns 20
+
+# The chains are removed and the paths repaired again by sizing and pin
+# swaps alone, which string no buffers. On run 031's clock tree this took the
+# worst setup after global routing from -1.21 ns to -0.18 ns and the total
+# from -1.91 ns to -0.63 ns, with the same hold.
+remove_rebuffer_chains 3
+puts [format "After chain removal: setup WNS %.3f TNS %.3f ns at slow" \
+          [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
+repair_timing -setup -setup_margin 0.20 -repair_tns 20 -skip_buffering
+remove_rebuffer_chains 3
 repair_timing -hold -hold_margin 0.10 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
