@@ -807,6 +807,15 @@ revision B, whose metal-only ECO reroutes about 155 nets and can resize
 nothing. Revision B's remedies are its routing, its keep-out grading and the
 spare set's delay cells.
 
+Setup repair after global routing works on the router's estimate with a
+margin of 0.20 ns. There it strings buffers of its own in series, each
+driving only the next, on paths that it then cannot mend: in run 031 up to
+31 in one run, and 40 on the path that missed timing with fill. The stage
+therefore removes the repair buffers that stand in runs of three or more
+fanout-1 buffers and repairs setup again with sizing and pin swaps alone,
+which add no buffer. The buffers that placement and design repair added for
+long wires and fanout are kept.
+
 6.10 Transition repair
 ----------------------
 
@@ -815,7 +824,10 @@ routed rounds reads the data limit of the constraints (section 5.2) with a
 margin for the capacitance that the fill adds. The closure then mends
 every data pin whose edge passes 1.0 ns on the grounded-fill extraction
 with its capacitance raised by 10%. It sizes the driver first, and adds a
-buffer where the library has no stronger variant or the wire is long.
+buf_8 where the library has no stronger variant or the net is still over
+after three passes. The buffer stands beside a gate, which then drives only
+a short stub, and halfway to the loads of a macro output whose loads lie
+over 200 um away.
 
 Setup repair in the routed rounds and the closure builds its buffer trees
 from routes that the incremental global router takes from the wires. Where
