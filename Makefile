@@ -21,6 +21,7 @@ include flow/fill_stage.mk
 include flow/fill_timing.mk
 include flow/clock_slew.mk
 include flow/fill_checks.mk
+include flow/antenna_check.mk
 include tests/unit/unit.mk
 
 .PHONY: ci ci-function ci-flow test-model cases function function-revb functions power-sources power-sources-check signoff final-checks
@@ -74,8 +75,9 @@ power-sources-check: $(RIM_BUILD)/4_pdn.odb
 # Revision A is built to its filled GDS. Its whole sign-off run then goes
 # side by side with revision B's ECO and fill. Once revision B is filled, its
 # whole sign-off run goes side by side with the project's checks of both
-# layouts (timing with fill among them), their density runs and the XOR of
-# the two GDS files, each in a folder of its own. Revision B's run also
+# layouts (timing with fill among them), their density runs, the XOR of
+# the two GDS files and the antenna check of both GDS files, each in a
+# folder of its own. Revision B's run also
 # reads its patched sources, design.json and synthesised netlist, so
 # revb-synth is built ahead of it. The views follow, and the target fails if
 # either run or any check does. signoff refuses --record together with
@@ -92,13 +94,15 @@ signoff: power-sources-check
 	if [ $$status = 0 ]; then \
 	    ( $(SIGNOFF) run signoff/rim_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rim_revb \
 	          > $(SIGNOFF_OUT)/rim_revb.log 2>&1; echo $$? > $(SIGNOFF_OUT)/rim_revb.status ) & \
+	    ( $(MAKE) antenna-checks > $(SIGNOFF_OUT)/antenna.log 2>&1; echo $$? > $(SIGNOFF_OUT)/antenna.status ) & \
 	    $(MAKE) final-checks || status=1; \
 	    $(MAKE) revb-final-checks || status=1; \
 	    $(MAKE) fill-checks || status=1; \
 	fi; \
 	wait; \
 	tail -n 3 $(SIGNOFF_OUT)/rim.log $(SIGNOFF_OUT)/rim_revb.log; \
-	for run in rim rim_revb; do \
+	tail -n 2 $(SIGNOFF_OUT)/antenna.log; \
+	for run in rim rim_revb antenna; do \
 	    test "$$(cat $(SIGNOFF_OUT)/$$run.status 2>/dev/null)" = 0 || { echo "signoff: $$run did not pass"; status=1; }; \
 	done; \
 	$(MAKE) views || status=1; \
@@ -131,5 +135,5 @@ ci:
 ci-function: test-model unit unit-selftest functions
 
 ci-flow:
-	$(MAKE) -j 1 place-check power-sources-check check-floorplan-selftest
+	$(MAKE) -j 1 place-check power-sources-check check-floorplan-selftest antenna-check-selftest
 	$(MAKE) -j 4 --output-sync=target $(CI_FLOW_CHECKS)

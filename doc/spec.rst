@@ -559,6 +559,29 @@ revision therefore orders a copy of the layout in the same way, encodes
 every net that comes out in pieces again as one tree from its driver with
 the same shapes (``flow/wire_order.py``), and fails if any such net is left.
 
+The kit limits the ratio of metal to gate area on a gate's net to 200,
+summed from Metal1 up to each layer (rule Ant.b). A layer is etched before
+the layers above it exist, so a driver or diode protects a gate only on the
+layers whose metal joins it: a net that reaches its driver through Metal5
+leaves its Metal4 unprotected. The router's ``check_antennas`` and
+``repair_antennas`` read an SRAM input's gate area from the macro's LEF but
+not the macro's own wiring, which on the 2-port macro is 16.38 um2 of Metal2
+on 0.20 um2 of gate, 41% of the limit. The global routing stage therefore
+puts a diode (``sg13g2_antennanp``) beside every SRAM input pin, in the rows
+just past the pin-edge halo, and beside every flip-flop input that an SRAM
+output drives, after its timing repair and before ``repair_antennas``. A
+tied SRAM pin has a tie cell of its own at the pin (``repair_tie_fanout
+-separation 0`` in the floorplan stage), whose
+output diffusion, joined by Metal1 and over the 0.16 um2 that the rule
+takes as a diode, serves as the pin's diode. The routed rounds and the
+closure give a diode to any SRAM net that their repair buffers
+(``flow/macro_diodes.tcl``). The antenna check (``make antenna-check`` and
+``antenna-check-revb``, in ``make signoff``) runs the kit's antenna deck on
+each filled GDS, with the SRAMs' own layout in it, edited so that a
+diffusion takes a layer's metal out of the sum only where the metal up to
+that layer joins it and every gate is held to the limit of 200
+(``scripts/check_antenna.py``). It fails on any gate that the deck reports.
+
 6.5 Clock trees
 ---------------
 

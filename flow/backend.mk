@@ -9,12 +9,12 @@
 # ============================================================================
 
 STAGE_cts          = $(STAGE_COMMON) flow/cts.tcl flow/cts_measure.tcl $(RIM_BUILD)/7_placed.odb
-STAGE_global_route = $(STAGE_COMMON) flow/global_route.tcl flow/cts_measure.tcl $(RIM_BUILD)/8_cts.odb
+STAGE_global_route = $(STAGE_COMMON) flow/global_route.tcl flow/cts_measure.tcl flow/macro_diodes.tcl $(RIM_BUILD)/8_cts.odb
 STAGE_detail_route = $(STAGE_COMMON) flow/detail_route.tcl $(RIM_BUILD)/9_groute.odb
-STAGE_eco          = $(STAGE_COMMON) flow/eco_extract.tcl flow/eco.tcl flow/eco_common.tcl flow/parasitics.tcl flow/cts_measure.tcl
+STAGE_eco          = $(STAGE_COMMON) flow/eco_extract.tcl flow/eco.tcl flow/eco_common.tcl flow/parasitics.tcl flow/cts_measure.tcl flow/macro_diodes.tcl
 STAGE_eco1         = $(STAGE_eco) $(RIM_BUILD)/10_droute.odb
 STAGE_eco2         = $(STAGE_eco) $(RIM_BUILD)/11_eco.odb
-STAGE_closure      = $(STAGE_COMMON) flow/eco_extract.tcl flow/eco_closure.tcl flow/eco_common.tcl flow/cts_measure.tcl \
+STAGE_closure      = $(STAGE_COMMON) flow/eco_extract.tcl flow/eco_closure.tcl flow/eco_common.tcl flow/cts_measure.tcl flow/macro_diodes.tcl \
                      flow/parasitics.tcl \
                      $(CLOSURE_FILL_SCRIPTS) $(RIM_BUILD)/12_eco.odb
 STAGE_finish       = $(STAGE_COMMON) flow/finish.tcl flow/cts_measure.tcl flow/parasitics.tcl flow/wire_order.py \

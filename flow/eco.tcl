@@ -9,6 +9,7 @@ source $::env(RIM_ROOT)/flow/setup.tcl
 source $::env(RIM_ROOT)/flow/parasitics.tcl
 source $::env(RIM_ROOT)/flow/eco_common.tcl
 source $::env(RIM_ROOT)/flow/cts_measure.tcl
+source $::env(RIM_ROOT)/flow/macro_diodes.tcl
 
 set reports $build/reports
 file mkdir $reports
@@ -68,6 +69,8 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 report_stage "Repaired"
 
 eco_legalize
+# A macro net that repair buffered gets a diode beside its new pins
+macro_diodes "ECO"
 eco_release_changed_nets $reports/${round}_congestion.rpt
 
 # ============================================================================

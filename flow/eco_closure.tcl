@@ -9,6 +9,7 @@ source $::env(RIM_ROOT)/flow/setup.tcl
 source $::env(RIM_ROOT)/flow/parasitics.tcl
 source $::env(RIM_ROOT)/flow/eco_common.tcl
 source $::env(RIM_ROOT)/flow/cts_measure.tcl
+source $::env(RIM_ROOT)/flow/macro_diodes.tcl
 
 set reports $build/reports
 file mkdir $reports
@@ -351,6 +352,8 @@ puts [format "Repaired: setup WNS %.3f TNS %.3f ns at slow, hold WNS %.3f ns at 
 # ============================================================================
 
 eco_legalize
+# A macro net that repair buffered gets a diode beside its new pins
+macro_diodes "ECO"
 eco_release_changed_nets $reports/${round}_congestion.rpt
 eco_detail_route $reports/$round
 

@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 set stage_input 8_cts.odb
 source $::env(RIM_ROOT)/flow/setup.tcl
 source $::env(RIM_ROOT)/flow/cts_measure.tcl
+source $::env(RIM_ROOT)/flow/macro_diodes.tcl
 
 set reports $build/reports
 file mkdir $reports
@@ -197,6 +198,12 @@ global_route -end_incremental -congestion_report_file $reports/groute_congestion
 # ============================================================================
 # Antennas
 # ============================================================================
+
+# Each macro input and each gate that a macro drives gets a diode beside
+# it (macro_diodes.tcl), after the repairs that restring those nets
+global_route -start_incremental
+macro_diodes "Global route"
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_diodes.rpt
 
 # The margin leaves room for the wires that detailed routing lengthens
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
