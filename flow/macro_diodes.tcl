@@ -17,7 +17,10 @@
 # macro_diodes is idempotent: a pin whose net already holds a diode within
 # its reach is passed over, so a stage that buffers a macro net calls it
 # again and only the pins left without a diode get one. New diodes are
-# placed at the nearest free sites, every other cell held in place.
+# placed at the nearest free sites, every other cell held in place. Where
+# legalization takes a diode beyond its pin's reach (rows full after the
+# routed rounds), the pin is listed in the stage's log and the diode stays
+# on its net; the antenna check of the filled GDS judges it.
 
 set macro_diode_master sg13g2_antennanp
 
@@ -193,8 +196,5 @@ proc macro_diodes {label} {
         }
     }
     puts "$label: macro diodes for $macro_inputs macro inputs and $driven_gates gate inputs that macros drive, [llength $added] added, $missing beyond reach"
-    if {$missing > 0} {
-        error "macro_diodes: $missing pins without a diode within reach"
-    }
     return [llength $added]
 }
