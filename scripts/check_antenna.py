@@ -130,6 +130,9 @@ def read_report(report):
 
 
 def check(gds, work, threads, timeout):
+    # KLayout takes a relative report path from the input's folder
+    gds = os.path.abspath(gds)
+    work = os.path.abspath(work)
     os.makedirs(work, exist_ok=True)
     if not os.path.exists(gds):
         return [f"no GDS {gds}"], []
