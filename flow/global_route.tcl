@@ -205,8 +205,11 @@ global_route -start_incremental
 macro_diodes "Global route"
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_diodes.rpt
 
-# The margin leaves room for the wires that detailed routing lengthens
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# The margin leaves room for the wires that detailed routing lengthens.
+# Diodes only: a jumper to a higher layer parts a pin from the diode
+# beside it on the layers below the jumper, so on an SRAM input the
+# macro's own wiring and the wire up to the jumper count unprotected.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -diode_only
 check_placement -verbose
 check_antennas -report_file $reports/groute_antennas.txt
 
