@@ -569,7 +569,10 @@ not the macro's own wiring, which on the 2-port macro is 16.38 um2 of Metal2
 on 0.20 um2 of gate, 41% of the limit. The global routing stage therefore
 puts a diode (``sg13g2_antennanp``) beside every SRAM input pin, in the rows
 just past the pin-edge halo, and beside every flip-flop input that an SRAM
-output drives, after its timing repair and before ``repair_antennas``. A
+output drives, after its timing repair and before ``repair_antennas``,
+which then repairs by diodes alone: a jumper to a higher layer between a
+pin and the diode beside it leaves the layers below the jumper unprotected
+at the pin. A
 tied SRAM pin has a tie cell of its own at the pin (``repair_tie_fanout
 -separation 0`` in the floorplan stage), whose
 output diffusion, joined by Metal1 and over the 0.16 um2 that the rule

@@ -83,6 +83,7 @@ set walk_rules {
     sg13g2_*df*      {CLK}          register  stop
     sg13g2_dlh*      {GATE}         latch     stop
     sg13g2_dll*      {GATE_N}       latch     stop
+    sg13g2_antennanp {A}            diode     stop
 }
 
 proc walk_rule {master port} {
@@ -219,7 +220,7 @@ foreach name [lsort [dict keys $network]] {
 }
 
 set counts [dict create]
-foreach class {port buffer inverter delay mux gate register latch macro other} {
+foreach class {port buffer inverter delay mux gate register latch macro diode other} {
     dict set counts $class 0
 }
 dict for {name class} $class_of {

@@ -11,7 +11,7 @@ import sys
 MODES = ["func", "shift"]
 CORNERS = ["slow", "typ", "fast"]
 SOURCES = ["both", "timing", "walk", "constant"]
-CLASSES = ["port", "buffer", "inverter", "delay", "mux", "gate", "register", "latch", "macro", "other"]
+CLASSES = ["port", "buffer", "inverter", "delay", "mux", "gate", "register", "latch", "macro", "diode", "other"]
 LISTED = 10
 
 
