@@ -265,7 +265,7 @@ beside the block, other than the wires to its pins, must therefore keep
 TopMetal1 (TM1Fil.c), and chip Activ 0.21 um (AFil.c1).
 
 The kit's density deck, run over the outline of each filled GDS of runs
-029 and 030, and again of run 031, found no marker on any local or
+029 and 030, and again of runs 031 and 035, found no marker on any local or
 global rule of Activ, GatPoly, Metal1 to Metal5 or TopMetal1. Its only
 marker is TopMetal2's global minimum (TM2.c), which the chip's TopMetal2
 straps and fill must meet over the whole die. The table gives the global
@@ -302,10 +302,11 @@ Setup must be judged on the slow model and hold on the fast one.
 
 The bounded timing of the layouts of runs 029 and 030, before the copy
 token, gave the figures below, against the same sessions without fill.
-The current layout (run 031) reads -0.011 ns of setup with fill on one
-path and two pins at 1.00 and 1.01 ns, and is not closed
-(runs/031-record.rst). Over all nets the
-fill adds 8.94% of capacitance.
+Over all nets the fill added 8.94% of capacitance. The current layout
+(run 035) reads +0.457 ns (revision A) and +0.360 ns (revision B) of setup
+with fill at slow, +0.023 ns and +0.022 ns of hold at fast, and no pin over
+its limit, with the fill adding 8.81% of capacitance (runs/035-record.rst).
+It is not closed, since the antenna check fails on two of its SRAM gates.
 
 ==================================  ============  ============  ============
 Figure                              No fill       Revision A    Revision B

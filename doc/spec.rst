@@ -890,7 +890,7 @@ first stage of a synchronizer. A lockup latch is inserted where a chain
 changes clock. In test mode the reset synchronizer is bypassed and the
 macro enables are held low.
 
-The chains of runs 029 and 031 (both revisions) are listed below.
+The chains of runs 029, 031 and 035 (both revisions) are listed below.
 
 ==========  =======  ============
 Chains      Clock    Flip-flops

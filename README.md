@@ -8,7 +8,7 @@ programmed threshold, and runs a 256-point Doppler FFT on each channel. It is
 one flat block in IHP SG13G2 with eight SRAM macros, a 120 MHz datapath clock
 and an AHB-Lite register file on a 100 MHz clock.
 
-![Revision A of run 031 with its fill: Metal3 fill in beige under the cells, registers in red, other cells in blue, macros in green, TopMetal1 straps in orange](runs/031-final.png)
+![Revision A of run 035 with its fill: Metal3 fill in beige under the cells, registers in red, other cells in blue, macros in green, TopMetal1 straps in orange](runs/035-final.png)
 
 Two revisions ship. Revision A passes both samples of a chirp-buffer word
 with an uncorrectable error to the projection; revision B zeroes them. Both
@@ -20,49 +20,53 @@ every base-layer mask.
 
 ## Current layout
 
-The current layout carries the STATUS crossing's copy token (doc/spec.rst,
-section 6.6), laid out again from synthesis with the constraints, flow and
-fill of release 1.3's work. It is run 031, `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone made where `signoff lock` finds
-the locked limits, with an empty `build/`, on 6 threads, resumed in the
-same build at 6fb432d after the routed rounds' setup repair stopped with
-RSZ-0074 (runs/031-record.rst). Two flow changes came out of it:
-
-- The routed rounds split a clock net behind a `buf_16` from 200 um, on
-  extracted edges (section 6.5).
-- Setup repair in the routed rounds and the closure goes on with sizing
-  and pin swaps when buffering stops with RSZ-0074 (section 6.10).
+The current layout adds antenna diodes beside the SRAM pins to the layout
+of the copy token (doc/spec.rst, sections 6.4 and 6.6). It is run 035,
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone made where `signoff
+lock` finds the locked limits, on 6 threads, in a copy of run 034's build
+(`make final` at 89d97ab from an empty `build/`, whose stages up to the
+clock tree have the same inputs), started at 4bb6f2c and again at 6e5efaa
+from the routed rounds (runs/035-record.rst). Each SRAM input pin and each
+flip-flop input that an SRAM output drives has a diode beside it (or, for a
+tied pin, its own tie cell), and `make antenna-check` runs the kit's
+antenna deck on each filled GDS with a driver or diode counted only from
+the metal that joins it.
 
 Both sign-off runs ended SIGNOFF PASS with the lock compared: `SIGNOFF
-PASS rim: 29 passed` (runs/031-signoff-rim.txt) and `SIGNOFF PASS
-rim_revb: 30 passed` (runs/031-signoff-rim_revb.txt), with drc running
-the kit's 862 rules on each filled GDS. The project's filled timing fails
+PASS rim: 29 passed` (runs/035-signoff-rim.txt) and `SIGNOFF PASS
+rim_revb: 30 passed` (runs/035-signoff-rim_revb.txt), with drc running
+the kit's 862 rules on each filled GDS. The project's antenna check fails
 on both layouts, so the layout is not closed (Open). Figures are from run
-031 at commit 6fb432d and are listed below.
+035 at commit 6e5efaa and are listed below.
 
-| Target | Limit | Revision A (run 031) | Revision B (run 031) | Source |
+| Target | Limit | Revision A (run 035) | Revision B (run 035) | Source |
 |---|---|---|---|---|
 | Sustained rate; latency | one bin per 4,400 cycles; constant, at most 6,500 cycles | 4,400; 5,648, spread 0 | 4,400; 5,648, spread 0 | sign-off `bench` |
-| Setup, all corners, func and shift, no fill | 0 ns or better | +0.017 ns (slow, func) | +0.017 ns | sign-off `slack` |
-| Hold, all corners, both modes, no fill | 0 ns or better | +0.056 ns (fast) | +0.056 ns | sign-off `slack` |
-| Setup with fill, slow, func | 0 ns or better | **-0.011 ns (fails)** | **-0.011 ns (fails)** | `make filled-timing` |
-| Hold with fill, fast, func and shift | 0 ns or better | +0.025 ns | +0.025 ns | `make filled-timing` |
-| Data pins over 1.0 ns, with fill at slow | 0 | **2 (1.00 and 1.01 ns, fails)** | **2 (fails)** | `make filled-timing` |
+| Setup, all corners, func and shift, no fill | 0 ns or better | +0.557 ns (slow, func) | +0.511 ns | sign-off `slack` |
+| Hold, all corners, both modes, no fill | 0 ns or better | +0.054 ns (fast) | +0.054 ns | sign-off `slack` |
+| Setup with fill, slow, func | 0 ns or better | +0.457 ns | +0.360 ns | `make filled-timing` |
+| Hold with fill, fast, func and shift | 0 ns or better | +0.023 ns | +0.022 ns | `make filled-timing` |
+| Data pins over 1.0 ns, with fill, every corner | 0 | 0 | 0 | `make filled-timing` |
 | Data pins over 1.0 ns without fill, every corner | 0 | 0 | 0 | sign-off `electrical` |
-| Clock pins over 0.25 ns | 0 | 0 of 8,961 on the final extraction (slowest 0.198 ns); with fill not measured | not measured | final stage report; `make clock-slew` not run |
-| SRAM clock lead with fill, slow; macro hold at fast | 0.70 to 1.30 ns; 0 ns or better | 0.937 to 1.002 ns; +0.167 ns | 0.937 to 1.002 ns; +0.167 ns | `make filled-timing` |
+| Clock pins over 0.25 ns | 0 | 0 of 8,969 on the final extraction (slowest 0.204 ns); with fill not measured | not measured | final stage report; `make clock-slew` stopped (Open) |
+| SRAM clock lead with fill, slow; macro hold at fast | 0.70 to 1.30 ns; 0 ns or better | 0.896 to 0.990 ns; +0.146 ns | 0.896 to 0.990 ns; +0.146 ns | `make filled-timing` |
+| Antenna ratio, protection from the joining metal, SRAMs' own layout included | 200 (rule Ant.b) | **2 gates over: 205.7 and 222.2 (fails)** | **the same 2 gates (fails)** | `make antenna-check`, `antenna-check-revb` |
 | Activ, Metal1 to Metal5 and TopMetal1 density | the kit's rules | pass | pass | `make density-check`, `density-check-revb` |
 | Front-end layers of A and B, fill included | identical | | XOR empty on 12 layers | `make gds-xor` |
 | DRC and LVS on the filled GDS | clean, no waiver | 0 violations with the kit's 862 rules; LVS clean | the same | sign-off `drc`, `lvs` |
 | Frozen layout (revision B) | base layers, placement, clock tree, ports, pins, pin order, outline | | pass | sign-off `frozen` |
-| ECO cells added, moved, resized or removed | at most 150 | | 0 | `scripts/eco_cell_count.py`, sign-off `frozen`, `goals` |
+| ECO cells added, moved, resized or removed | at most 150 | | 0 | sign-off `frozen`, `goals` |
 | Scan | 8 chains, shift through every chain | 5,597 flip-flops shifted | 5,597 | `scan_shift_sim.py` |
-| Utilization | 52% within 1 point | 52.0% | | sign-off `placement` |
-| Power, workload; static drop | none; at most 3% | 59.89 mW; 0.091% | 59.90 mW | sign-off `power`, `ir` |
+| Utilization | 52% within 1 point | 52.2% | | `make floorplan-final-check` |
+| Power, workload; static drop | none; at most 3% | 59.93 mW; 0.090% | 59.94 mW; 0.090% | sign-off `power`, `ir` |
 | Cells | about 31,000 (estimate) | 60,418 after synthesis | 60,799 after synthesis | sign-off `size` |
 
+Run 036, the same command with antenna repair by diodes alone (eb9447f),
+was running when this was written; none of its figures are here.
+
 The layout of runs 029 and 030 (commit 2e3ed27, runs/029-record.rst), the
-last with every project check passing, predates the copy token.
+last with every project check passing, predates the copy token and the
+antenna check.
 
 ## Releases
 
@@ -99,26 +103,24 @@ revision A's with eco/rim_projection.patch.
 
 Open:
 
-- The current layout is not closed. In run 031 the project's filled
-  timing fails on both revisions: setup -0.011 ns with fill on
-  `u_projection/t_im[5]` to `scaled_ri[9]`, a path through 40 rebuffer
-  cells that repair after global routing strung, and two pins at 1.00 and
-  1.01 ns on `cg_covariance.enable`. A second closure round (run 032, not
-  merged) made the path worse (-0.020 ns). The next run should remove the
-  rebuffer chains on near-critical paths before the routed rounds; it has
-  not been run. The clock-slew check with fill was not run on run 031
-  (runs/031-record.rst).
-- No release run is made of the current layout. Run 031 was resumed in its
-  build at 6fb432d from the first routed round, and the commits after it
-  change no input of the layout.
+- The current layout is not closed. In run 035 the project's antenna
+  check fails on both revisions: two gates of fw2's SRAM, on the pins
+  `A_BIST_ADDR[1]` and `A_BIST_ADDR[7]`, read 205.7 and 222.2 on Metal3
+  against 200, because a Metal4 jumper that `repair_antennas` inserted
+  after global routing parts each pin from its diode (runs/035-record.rst).
+  Run 036 repairs by diodes alone; it has not landed.
+- The clock-slew check with fill stopped on run 035, on a diode on a macro
+  clock net that its walk did not know; the walk ends at a diode from
+  2769980, and the check has not been run again on run 035.
+- No release run is made of the current layout.
 - Sign-off's `electrical` does not apply the SDC's `-clock_path` limit to
   clock pins (OpenSTA's check leaves them out). signoff/pending holds it as
   a `tool:` row under the project key `electrical-clock-path`, and the
   clock-slew check stands in.
-- Hold at fast keeps little of the repair's 0.05 ns margin: +0.025 ns
-  with fill in run 031.
+- Hold at fast keeps little of the repair's 0.05 ns margin: +0.023 ns
+  with fill in run 035.
 - Two mutants survive the block's bench, which sign-off's `mutants` check
-  runs (29 of 30 caught, 19 of 20 in control logic, run 031): `settle_count[1]`
+  runs (29 of 30 caught, 19 of 20 in control logic, run 035): `settle_count[1]`
   stuck at 1 and `round_end` stuck at 1 in the load of FRAMING_COUNT. The
   unit benches catch both (verification plan, section 3.1).
 - Fill is timed as grounded wires, an upper bound for floating fill, and
@@ -150,8 +152,8 @@ It runs the model's checks, the unit benches (`make unit`) and their
 mutant self-test, `signoff run --only lock,design,bench,coverage,mutants`
 on revision A and `--only lock,design,bench` on revision B's patched copy
 (side by side), and beside them the flow through placement with its checks
-(the spare stage included), the floorplan check and its self-test, `signoff
-run --early` on the placed database, and the project's own netlist checks
+(the spare stage included), the floorplan check and its self-test, the
+antenna check's self-test, `signoff run --early` on the placed database, and the project's own netlist checks
 with their self-tests, four at a time: a scan shift simulation through all
 8 chains of the placed netlist, a four-state simulation in which no control
 output is unknown after reset, and the spare cell check. With the two halves
@@ -172,8 +174,9 @@ Other targets:
 | `make filled-timing` | the bounded timing with fill of a final layout (`FILL_TIMING_LAYOUT=build/revb` for revision B), and `make filled-timing-selftest` |
 | `make clock-slew` | the slew at every clock-tree pin of a final layout with fill, at slow, typical and fast in func and shift, against 0.25 ns (`FILL_TIMING_LAYOUT=build/revb` for revision B), and `make clock-slew-selftest` |
 | `make fill-checks` | the density runs of both filled GDS files, the front-end XOR of the two, and their self-tests |
+| `make antenna-checks` | the antenna check of both filled GDS files (`antenna-check`, `antenna-check-revb`, about 20 minutes each) and its self-test (`antenna-check-selftest`, also in `make ci`): the kit's antenna deck, edited in the build folder so that a driver or diode counts only from the metal that joins it, with the SRAMs' own layout (doc/spec.rst, section 6.4) |
 | `make views` | hand-off views of both revisions in build/views (integration notes, section 7) |
-| `make signoff` | revision A to its filled GDS, its whole sign-off run beside its filled timing, revision B's ECO, fill and whole sign-off run, both layouts' checks and filled timing, the density runs, the XOR, the cell count and the views. From a clean checkout (run 024, the release, 6 threads) it took 2 h 49 min to revision A's filled GDS and 4 h 50 min in all: revision B's synthesis, ECO and filled GDS in 24 minutes and both layouts' checks and filled timing in 40 beside the two sign-off runs (66 minutes each), the density runs and the XOR in 42, partly beside revision B's sign-off, and the views in 15 (runs/024-release.rst) |
+| `make signoff` | revision A to its filled GDS, its whole sign-off run beside its filled timing, revision B's ECO, fill and whole sign-off run, both layouts' checks and filled timing, the density runs, the XOR, the antenna checks, the cell count and the views. From a clean checkout (run 024, the release, 6 threads) it took 2 h 49 min to revision A's filled GDS and 4 h 50 min in all: revision B's synthesis, ECO and filled GDS in 24 minutes and both layouts' checks and filled timing in 40 beside the two sign-off runs (66 minutes each), the density runs and the XOR in 42, partly beside revision B's sign-off, and the views in 15 (runs/024-release.rst) |
 
 A release is `make signoff SIGNOFF_FLAGS=--release` in a fresh clone made
 where `signoff lock` finds the locked limits, so that the release compares
