@@ -105,4 +105,12 @@ Macro hold at fast with fill                  +0.146 ns     +0.146 ns
 
 The clock-slew check stopped on both revisions: its walk of the clock
 network met ``macro_diode_1104/A``, a diode on a macro clock net, which it
-did not know. From 2769980 the walk ends at a diode and counts it.
+did not know. From 2769980 the walk ends at a diode and counts it. Run
+again in the same build with that commit's ``flow/clock_slew.tcl`` and
+``scripts/check_clock_slew.py`` (``make -j 3 clock-slew
+clock-slew-selftest`` and ``make -j 3 clock-slew
+FILL_TIMING_LAYOUT=build/revb``, 02:15 to 02:30), it passed on both
+revisions: 8,969 clock pins read in every mode and corner, 8 of them
+diodes, none over 0.25 ns, the slowest ``clock_mend28157/A`` at 0.211 ns
+at slow with fill; its self-test failed on its three bad inputs, as it
+must.

@@ -26,7 +26,8 @@ of the copy token (doc/spec.rst, sections 6.4 and 6.6). It is run 035,
 lock` finds the locked limits, on 6 threads, in a copy of run 034's build
 (`make final` at 89d97ab from an empty `build/`, whose stages up to the
 clock tree have the same inputs), started at 4bb6f2c and again at 6e5efaa
-from the routed rounds (runs/035-record.rst). Each SRAM input pin and each
+from the routed rounds (runs/035-record.rst); its clock-slew check was
+run again in the same build with the walk of 2769980. Each SRAM input pin and each
 flip-flop input that an SRAM output drives has a diode beside it (or, for a
 tied pin, its own tie cell), and `make antenna-check` runs the kit's
 antenna deck on each filled GDS with a driver or diode counted only from
@@ -48,7 +49,7 @@ on both layouts, so the layout is not closed (Open). Figures are from run
 | Hold with fill, fast, func and shift | 0 ns or better | +0.023 ns | +0.022 ns | `make filled-timing` |
 | Data pins over 1.0 ns, with fill, every corner | 0 | 0 | 0 | `make filled-timing` |
 | Data pins over 1.0 ns without fill, every corner | 0 | 0 | 0 | sign-off `electrical` |
-| Clock pins over 0.25 ns | 0 | 0 of 8,969 on the final extraction (slowest 0.204 ns); with fill not measured | not measured | final stage report; `make clock-slew` stopped (Open) |
+| Clock pins over 0.25 ns, with fill, every corner and mode | 0 | 0 of 8,969 (slowest 0.211 ns at slow) | 0 of 8,969 (0.211 ns) | `make clock-slew`, run again at 2769980 |
 | SRAM clock lead with fill, slow; macro hold at fast | 0.70 to 1.30 ns; 0 ns or better | 0.896 to 0.990 ns; +0.146 ns | 0.896 to 0.990 ns; +0.146 ns | `make filled-timing` |
 | Antenna ratio, protection from the joining metal, SRAMs' own layout included | 200 (rule Ant.b) | **2 gates over: 205.7 and 222.2 (fails)** | **the same 2 gates (fails)** | `make antenna-check`, `antenna-check-revb` |
 | Activ, Metal1 to Metal5 and TopMetal1 density | the kit's rules | pass | pass | `make density-check`, `density-check-revb` |
@@ -109,9 +110,6 @@ Open:
   against 200, because a Metal4 jumper that `repair_antennas` inserted
   after global routing parts each pin from its diode (runs/035-record.rst).
   Run 036 repairs by diodes alone; it has not landed.
-- The clock-slew check with fill stopped on run 035, on a diode on a macro
-  clock net that its walk did not know; the walk ends at a diode from
-  2769980, and the check has not been run again on run 035.
 - No release run is made of the current layout.
 - Sign-off's `electrical` does not apply the SDC's `-clock_path` limit to
   clock pins (OpenSTA's check leaves them out). signoff/pending holds it as
