@@ -94,7 +94,7 @@ signoff: power-sources-check
 	if [ $$status = 0 ]; then \
 	    ( $(SIGNOFF) run signoff/rim_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rim_revb \
 	          > $(SIGNOFF_OUT)/rim_revb.log 2>&1; echo $$? > $(SIGNOFF_OUT)/rim_revb.status ) & \
-	    ( $(MAKE) antenna-checks > $(SIGNOFF_OUT)/antenna.log 2>&1; echo $$? > $(SIGNOFF_OUT)/antenna.status ) & \
+	    ( $(MAKE) -k antenna-checks > $(SIGNOFF_OUT)/antenna.log 2>&1; echo $$? > $(SIGNOFF_OUT)/antenna.status ) & \
 	    $(MAKE) final-checks || status=1; \
 	    $(MAKE) revb-final-checks || status=1; \
 	    $(MAKE) fill-checks || status=1; \

@@ -17,6 +17,8 @@ ANTENNA_CHECK = python3 scripts/check_antenna.py --threads $(ANTENNA_THREADS) --
 # No GDS file is a prerequisite, so that a check never starts the flow; the
 # script fails on a missing file. Each run takes ANTENNA_THREADS and about
 # half an hour on the filled GDS.
+# make signoff runs them with -k, so that a failure on one GDS does not
+# leave the other unchecked.
 antenna-checks: antenna-check-selftest antenna-check antenna-check-revb
 
 antenna-check:
