@@ -114,3 +114,25 @@ revisions: 8,969 clock pins read in every mode and corner, 8 of them
 diodes, none over 0.25 ns, the slowest ``clock_mend28157/A`` at 0.211 ns
 at slow with fill; its self-test failed on its three bad inputs, as it
 must.
+
+Run 036
+-------
+
+Global routing inserted 216 diodes and no jumpers. Final stage: setup
++0.606 ns at slow, hold +0.217 ns at slow and +0.052 ns at fast, 0 pins over
+their limits, clock pins 8,969 with the slowest at 0.197 ns, 1,645 antenna
+diodes, design area 2,259,578 um2. The routed rounds and the closure added
+38, 34 and 32 macro diodes; the closure listed ``cb0/u_ram/A_BIST_DIN[48]``
+beyond its reach, as in run 035.
+
+The antenna check of revision A's filled GDS (16.3 min) reads 10 items on
+one gate: the fw2 gate on ``A_BIST_ADDR[1]`` (``net26073``) at 205.7 from
+Metal3 up, the same figure as in run 035. The gate on ``A_BIST_ADDR[7]`` is
+no longer listed. Traced again in the GDS, ``net26073`` has the same wires
+near the pin as in run 035: the pin's Metal2 drops 12.7 um to a Metal3
+trunk that runs east towards its driver, and its diode, 25 um below the
+pin, joins that trunk through a Metal4 stub of 11.6 um, which here comes
+from detailed routing rather than from antenna repair. On Metal3 the pin,
+the macro's own Metal2 and the trunk therefore count without the diode.
+Inside ``make signoff`` the antenna checks stopped after revision A's
+failure, so revision B's GDS was checked by a run of its own.

@@ -63,7 +63,8 @@ on both layouts, so the layout is not closed (Open). Figures are from run
 | Cells | about 31,000 (estimate) | 60,418 after synthesis | 60,799 after synthesis | sign-off `size` |
 
 Run 036, the same command with antenna repair by diodes alone (eb9447f),
-was running when this was written; none of its figures are here.
+is not the current layout: its antenna check fails too (Open), and its
+figures are in runs/035-record.rst.
 
 The layout of runs 029 and 030 (commit 2e3ed27, runs/029-record.rst), the
 last with every project check passing, predates the copy token and the
@@ -109,7 +110,12 @@ Open:
   `A_BIST_ADDR[1]` and `A_BIST_ADDR[7]`, read 205.7 and 222.2 on Metal3
   against 200, because a Metal4 jumper that `repair_antennas` inserted
   after global routing parts each pin from its diode (runs/035-record.rst).
-  Run 036 repairs by diodes alone; it has not landed.
+  Run 036 repairs by diodes alone (eb9447f): its revision A leaves one of
+  the two, `A_BIST_ADDR[1]` at 205.7 on Metal3, where detailed routing
+  joins the pin's Metal3 trunk to the diode through a Metal4 stub. The
+  next step is an ECO stage on the routed database that reroutes, or gives
+  a second diode joined below Metal3 to, each net that the check lists;
+  it has not been written.
 - No release run is made of the current layout.
 - Sign-off's `electrical` does not apply the SDC's `-clock_path` limit to
   clock pins (OpenSTA's check leaves them out). signoff/pending holds it as
