@@ -135,4 +135,8 @@ pin, joins that trunk through a Metal4 stub of 11.6 um, which here comes
 from detailed routing rather than from antenna repair. On Metal3 the pin,
 the macro's own Metal2 and the trunk therefore count without the diode.
 Inside ``make signoff`` the antenna checks stopped after revision A's
-failure, so revision B's GDS was checked by a run of its own.
+failure, so revision B's GDS was checked by a run of its own (18.5 min):
+the same 10 items on the same gate. Revision A's sign-off ended ``SIGNOFF
+PASS rim: 29 passed`` at 03:40; revision B's sign-off was still running
+when these figures were written, and run 036 is not recorded as the
+current layout.

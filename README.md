@@ -110,8 +110,8 @@ Open:
   `A_BIST_ADDR[1]` and `A_BIST_ADDR[7]`, read 205.7 and 222.2 on Metal3
   against 200, because a Metal4 jumper that `repair_antennas` inserted
   after global routing parts each pin from its diode (runs/035-record.rst).
-  Run 036 repairs by diodes alone (eb9447f): its revision A leaves one of
-  the two, `A_BIST_ADDR[1]` at 205.7 on Metal3, where detailed routing
+  Run 036 repairs by diodes alone (eb9447f): both its revisions leave one
+  of the two, `A_BIST_ADDR[1]` at 205.7 on Metal3, where detailed routing
   joins the pin's Metal3 trunk to the diode through a Metal4 stub. The
   next step is an ECO stage on the routed database that reroutes, or gives
   a second diode joined below Metal3 to, each net that the check lists;
