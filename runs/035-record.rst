@@ -137,6 +137,8 @@ the macro's own Metal2 and the trunk therefore count without the diode.
 Inside ``make signoff`` the antenna checks stopped after revision A's
 failure, so revision B's GDS was checked by a run of its own (18.5 min):
 the same 10 items on the same gate. Revision A's sign-off ended ``SIGNOFF
-PASS rim: 29 passed`` at 03:40; revision B's sign-off was still running
-when these figures were written, and run 036 is not recorded as the
-current layout.
+PASS rim: 29 passed`` at 03:40 and revision B's ``SIGNOFF PASS rim_revb:
+30 passed`` at 04:00, both with the lock compared. Its filled timing,
+clock-slew check and views had not ended when these figures were written,
+and run 036 is not recorded as the current layout, since its antenna
+check fails.

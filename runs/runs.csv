@@ -57,4 +57,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,std_cell_
 034a,2026-12-29,89d97ab,final,0.528,0.000,0.063,0,,4324446,1046197,,make cts and make final in a fresh clone with an empty build (6 threads); clock pins 8961 slowest 0.185 ns; antenna check (scripts/check_antenna.py) fails: 42 items on 4 SRAM gates (230.0 on Metal4 in fw0 and 212.3/211.3/211.4 in fw2/sp0/sp1)
 035a,2026-12-29,6e5efaa,record,0.557,0.000,0.054,0,0,4324446,1054992,,macro diodes (4bb6f2c; resumed at 6e5efaa from the routed rounds) in a copy of run 034's build; SIGNOFF PASS 29 checks with lock; figures written to runs/signoff.csv; filled setup +0.457 hold +0.023; 0 data pins over with fill; antenna check fails: 2 fw2 gates at 205.7 and 222.2 (Metal4 jumpers between pin and diode); clock-slew stopped on a diode on a clock net and passed when run again with 2769980's walk (slowest 0.211 ns with fill); 1516 diodes; scan 5597
 035b,2026-12-29,6e5efaa,record,0.511,0.000,0.054,0,0,4324446,1054992,,revision B of 035a: SIGNOFF PASS 30 checks with lock; 0 of 150 cells changed; filled setup +0.360 hold +0.022; density pass; XOR empty on 12 layers; antenna check fails on the same 2 gates
-036a,2026-12-30,eb9447f,record,0.606,0.000,0.052,0,,4324446,1055472,,antenna repair by diodes only (216 diodes no jumpers) in a copy of run 034's build; 1645 diodes; clock pins slowest 0.197 ns; SIGNOFF PASS rim 29 checks; antenna check fails on both revisions: 1 fw2 gate (A_BIST_ADDR[1]) at 205.7 on Metal3 (Metal4 stub from detailed routing between trunk and diode); revision B sign-off not finished when recorded
+036a,2026-12-30,eb9447f,record,0.606,0.000,0.052,0,,4324446,1055472,,antenna repair by diodes only (216 diodes no jumpers) in a copy of run 034's build; 1645 diodes; clock pins slowest 0.197 ns; SIGNOFF PASS rim 29 and rim_revb 30 checks with lock; antenna check fails on both revisions: 1 fw2 gate (A_BIST_ADDR[1]) at 205.7 on Metal3 (Metal4 stub from detailed routing between trunk and diode); filled timing and clock slew not read

@@ -161,8 +161,8 @@ antenna check's self-test, `signoff run --early` on the placed database, and the
 with their self-tests, four at a time: a scan shift simulation through all
 8 chains of the placed netlist, a four-state simulation in which no control
 output is unknown after reset, and the spare cell check. With the two halves
-side by side, `.ci/run` took 12.3 minutes (exit 0) in a clean clone with
-an empty HOME at commit c279d59.
+side by side, `.ci/run` took 11.4 minutes (exit 0) in a clean clone with
+an empty HOME at commit 5ae6214.
 
 Other targets:
 
