@@ -206,9 +206,10 @@ value is sent by the first round after that reset ends. The hclk domain sees a
 datapath reset through a two-flop synchronizer, which ``hresetn`` restarts, so
 a write whose address phase is taken at one of the first 3 hclk edges after
 ``rst_dsp_n`` falls, or at one of the first 2 after ``hresetn`` rises, may
-still wait 2 cycles. With the synchronizer's first stage settling cleanly,
-only the first 2 edges after either reset see the wait; the third after
-``rst_dsp_n`` falls allows for that stage going metastable.
+still wait up to 3 cycles. With the synchronizer's first stage settling
+cleanly, only the first 2 edges after either reset see a wait, of 2 cycles.
+The third edge after ``rst_dsp_n`` falls and the third cycle of wait allow
+for that stage going metastable.
 
 The counters and BIST_RESULT read through AHB are the last snapshot, at most
 36 hclk cycles old.
