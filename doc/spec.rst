@@ -578,7 +578,23 @@ tied SRAM pin has a tie cell of its own at the pin (``repair_tie_fanout
 output diffusion, joined by Metal1 and over the 0.16 um2 that the rule
 takes as a diode, serves as the pin's diode. The routed rounds and the
 closure give a diode to any SRAM net that their repair buffers
-(``flow/macro_diodes.tcl``). The antenna check (``make antenna-check`` and
+(``flow/macro_diodes.tcl``).
+
+A diode protects the pin only from the layer at which detailed routing joins
+it to the pin's wire, and the router can join it through a higher metal than
+the pin's trunk (run 036: a Metal4 stub under a 340 um Metal3 trunk, 205.7
+on Metal3). The antenna stage after the closure therefore takes the deck's
+sum for every SRAM input from the routed wires, each layer's metal on the
+piece that the layers up to it join to the gate, with the SRAM's own metal
+from its LEF (``flow/antenna_pins.py``). Each pin over 150 gets a
+``sg13g2_buf_4`` of its own just past the halo, so that the SRAM gate keeps
+a net of a few tens of microns and the long wire ends on the buffer
+(``flow/antenna_eco.tcl``). The stage fails if any SRAM pin then reaches
+200, and revision B's ECO is held to 200 by the same script. On the layouts
+of runs 034 to 036 the script gave the deck's failing gates and no others,
+within 1.0 of the deck's ratios.
+
+The antenna check (``make antenna-check`` and
 ``antenna-check-revb``, in ``make signoff``) runs the kit's antenna deck on
 each filled GDS, with the SRAMs' own layout in it, edited so that a
 diffusion takes a layer's metal out of the sum only where the metal up to

@@ -17,8 +17,10 @@ STAGE_eco2         = $(STAGE_eco) $(RIM_BUILD)/11_eco.odb
 STAGE_closure      = $(STAGE_COMMON) flow/eco_extract.tcl flow/eco_closure.tcl flow/eco_common.tcl flow/cts_measure.tcl flow/macro_diodes.tcl \
                      flow/parasitics.tcl \
                      $(CLOSURE_FILL_SCRIPTS) $(RIM_BUILD)/12_eco.odb
+STAGE_antenna      = $(STAGE_COMMON) flow/eco_extract.tcl flow/antenna_eco.tcl flow/antenna_pins.py flow/eco_common.tcl \
+                     flow/parasitics.tcl flow/macro_diodes.tcl $(RIM_BUILD)/13_closure.odb
 STAGE_finish       = $(STAGE_COMMON) flow/finish.tcl flow/cts_measure.tcl flow/parasitics.tcl flow/wire_order.py \
-                     $(RIM_BUILD)/13_closure.odb
+                     $(RIM_BUILD)/14_antenna.odb
 STAGE_gds          = flow/config.mk flow/finish_gds.py $(RIM_BUILD)/final.def
 
 $(STAMPS)/cts.sha:          $(RIM_BUILD)/7_placed.odb
@@ -27,7 +29,8 @@ $(STAMPS)/detail_route.sha: $(RIM_BUILD)/9_groute.odb
 $(STAMPS)/eco1.sha:         $(RIM_BUILD)/10_droute.odb
 $(STAMPS)/eco2.sha:         $(RIM_BUILD)/11_eco.odb
 $(STAMPS)/closure.sha:      $(RIM_BUILD)/12_eco.odb
-$(STAMPS)/finish.sha:       $(RIM_BUILD)/13_closure.odb
+$(STAMPS)/antenna.sha:      $(RIM_BUILD)/13_closure.odb
+$(STAMPS)/finish.sha:       $(RIM_BUILD)/14_antenna.odb
 $(STAMPS)/gds.sha:          $(RIM_BUILD)/final.def
 
 # ============================================================================
@@ -93,7 +96,24 @@ $(RIM_BUILD)/13_closure.odb: $(STAMPS)/closure.sha
 	ECO_INPUT=12_eco.odb ECO_OUTPUT=13_closure.odb ECO_FILLED=$(CLOSURE_FILL)/filled \
 	    $(OPENROAD) -log $(LOGS)/13_closure.log flow/eco_closure.tcl
 
-eco: $(RIM_BUILD)/13_closure.odb
+# SRAM inputs whose routed nets reach the antenna limit's 150 get a buffer
+# of their own (antenna_eco.tcl), and no SRAM pin may then reach 200.
+ANTENNA_PINS = set -o pipefail; openroad -python -no_init -exit flow/antenna_pins.py
+
+$(RIM_BUILD)/14_antenna.odb: $(STAMPS)/antenna.sha
+	mkdir -p $(RIM_BUILD)/reports
+	$(ANTENNA_PINS) $(RIM_BUILD)/13_closure.odb $(RIM_BUILD)/reports/14_antenna_pins.txt 150 \
+	    2>&1 | tee $(LOGS)/14_antenna_pins.log
+	if [ -s $(RIM_BUILD)/reports/14_antenna_pins.txt ]; then \
+	    ECO_INPUT=13_closure.odb ECO_OUTPUT=14_antenna.odb $(OPENROAD) -log $(LOGS)/14_antenna_extract.log flow/eco_extract.tcl && \
+	    ECO_INPUT=13_closure.odb ECO_OUTPUT=14_antenna.odb ANTENNA_PINS=$(RIM_BUILD)/reports/14_antenna_pins.txt \
+	        $(OPENROAD) -log $(LOGS)/14_antenna.log flow/antenna_eco.tcl; \
+	else \
+	    cp $(RIM_BUILD)/13_closure.odb $(RIM_BUILD)/14_antenna.odb.new && mv $(RIM_BUILD)/14_antenna.odb.new $@; \
+	fi
+	$(ANTENNA_PINS) $@ $(RIM_BUILD)/reports/14_antenna_pins_after.txt 150 200 2>&1 | tee -a $(LOGS)/14_antenna_pins.log
+
+eco: $(RIM_BUILD)/14_antenna.odb
 
 # ============================================================================
 # Final layout

@@ -3,8 +3,8 @@
 # ============================================================================
 
 set ::clock_tree_built 1
-# Revision A finishes its closure stage's layout, revision B its ECO's
-set stage_input [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "13_closure.odb"}]
+# Revision A finishes its antenna stage's layout, revision B its ECO's
+set stage_input [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "14_antenna.odb"}]
 source $::env(RIM_ROOT)/flow/setup.tcl
 source $::env(RIM_ROOT)/flow/cts_measure.tcl
 source $::env(RIM_ROOT)/flow/parasitics.tcl

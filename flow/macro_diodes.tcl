@@ -10,9 +10,11 @@
 # so a net that reaches its driver through a higher metal leaves the gate
 # unprotected on the layers below. repair_antennas sees neither, so every
 # macro input pin, and every standard-cell input that a macro output
-# drives, gets a diode of its own in the rows beside it, or a tie cell there. The diode joins
-# the net near the pin, on the pin's own layer or the one above, so the
-# ratio on every layer is taken with the diode present.
+# drives, gets a diode of its own in the rows beside it, or a tie cell there.
+# The diode protects the pin only from the layer at which detailed routing
+# joins it to the pin's wire, so the antenna stage after the closure
+# (antenna_eco.tcl) gives a buffer of its own to any SRAM pin whose routed
+# net still comes near the limit.
 #
 # macro_diodes is idempotent: a pin whose net already holds a diode within
 # its reach is passed over, so a stage that buffers a macro net calls it

@@ -44,7 +44,7 @@ REVB_LOGS   = $(REVB_BUILD)/logs
 # the synthesis inputs. Without them the stamp hashed nothing and a stale
 # netlist was never made again.
 REVB_STAGE_synth  = $(STAGE_synth)
-REVB_STAGE_eco    = $(STAGE_COMMON) flow/eco_revb.tcl flow/eco_common.tcl flow/parasitics.tcl $(REVB_BUILD)/start.odb $(REVB_BUILD)/start_slow.spef $(REVB_BUILD)/start_fast.spef
+REVB_STAGE_eco    = $(STAGE_COMMON) flow/eco_revb.tcl flow/eco_common.tcl flow/parasitics.tcl flow/antenna_pins.py $(REVB_BUILD)/start.odb $(REVB_BUILD)/start_slow.spef $(REVB_BUILD)/start_fast.spef
 REVB_STAGE_finish = $(STAGE_COMMON) flow/finish.tcl flow/cts_measure.tcl flow/parasitics.tcl flow/wire_order.py $(REVB_BUILD)/eco.odb
 REVB_STAGE_gds    = flow/config.mk flow/finish_gds.py $(REVB_BUILD)/final.def
 
@@ -67,8 +67,10 @@ $(REVB_BUILD)/start.odb: $(RIM_BUILD)/final.odb
 	cp $(RIM_BUILD)/final_fast.spef $(REVB_BUILD)/start_fast.spef
 	cp $< $@
 
+# The ECO's rerouted nets are held to the antenna limit as revision A's are
 $(REVB_BUILD)/eco.odb: $(REVB_STAMPS)/eco.sha
 	RIM_BUILD=$(REVB_BUILD) ECO_OUTPUT=eco.odb $(OPENROAD) -log $(REVB_LOGS)/eco.log flow/eco_revb.tcl
+	$(ANTENNA_PINS) $@ $(REVB_BUILD)/reports/eco_antenna_pins.txt 150 200 2>&1 | tee $(REVB_LOGS)/eco_antenna_pins.log
 
 $(REVB_BUILD)/final.odb $(REVB_BUILD)/final.def $(REVB_BUILD)/final.v &: $(REVB_STAMPS)/finish.sha
 	RIM_BUILD=$(REVB_BUILD) FINISH_INPUT=eco.odb $(OPENROAD) -log $(REVB_LOGS)/final.log flow/finish.tcl
