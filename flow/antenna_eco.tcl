@@ -89,14 +89,23 @@ macro_diodes "Antenna ECO"
 eco_release_changed_nets $reports/${round}_congestion.rpt
 eco_detail_route $reports/$round
 
-# Each buffer's distance to its SRAM pin after legalization
-for {set index 1} {$index <= $buffered} {incr index} {
-    set buffer [$block findInst antenna_buffer_$index]
-    set sram_pin [lindex [lindex $pins [expr {$index - 1}]] 0]
-    lassign [macro_diode_pin_xy [sta::sta_to_db_pin $sram_pin]] x y
-    lassign [macro_diode_pin_xy [$buffer findITerm X]] bx by
-    puts [format "Antenna ECO: antenna_buffer_%d drives %s from %.1f um" $index [get_full_name $sram_pin] \
-              [expr {(abs($bx - $x) + abs($by - $y)) / double($dbu)}]]
+# Each SRAM pin's distance to its new driver after legalization
+foreach entry $pins {
+    set iterm [sta::sta_to_db_pin [lindex $entry 0]]
+    lassign [macro_diode_pin_xy $iterm] x y
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver $other
+        }
+    }
+    if {$driver eq ""} {
+        error "antenna_eco.tcl: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no driver"
+    }
+    lassign [macro_diode_pin_xy $driver] dx dy
+    puts [format "Antenna ECO: %s/%s driven by %s (%s) from %.1f um" [[$iterm getInst] getName] \
+              [[$iterm getMTerm] getName] [[$driver getInst] getName] [[[$driver getInst] getMaster] getName] \
+              [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]]
 }
 
 estimate_parasitics -global_routing
