@@ -109,6 +109,6 @@ foreach entry $pins {
 }
 
 estimate_parasitics -global_routing
-report_stage "Buffered, global-route parasitics on the new nets"
+report_stage "Buffered, every net on global-route estimates"
 
 write_db $build/$::env(ECO_OUTPUT)
