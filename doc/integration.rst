@@ -303,10 +303,10 @@ Setup must be judged on the slow model and hold on the fast one.
 The bounded timing of the layouts of runs 029 and 030, before the copy
 token, gave the figures below, against the same sessions without fill.
 Over all nets the fill added 8.94% of capacitance. The current layout
-(run 035) reads +0.457 ns (revision A) and +0.360 ns (revision B) of setup
-with fill at slow, +0.023 ns and +0.022 ns of hold at fast, and no pin over
-its limit, with the fill adding 8.81% of capacitance (runs/035-record.rst).
-It is not closed, since the antenna check fails on two of its SRAM gates.
+(run 038) reads +0.494 ns (revision A) and +0.222 ns (revision B) of setup
+with fill at slow, +0.031 ns of hold at fast on both, and no pin over its
+limit, with the fill adding 8.86% and 8.85% of capacitance
+(runs/037-record.rst).
 
 ==================================  ============  ============  ============
 Figure                              No fill       Revision A    Revision B

@@ -14,7 +14,8 @@ since the kit's deck counts a driver that only a higher metal joins, and
 the router's ``check_antennas`` reads an SRAM input from its LEF, without
 the macro's own wiring. The project now runs such a check itself (``make
 antenna-check``, specification section 6.4) and puts diodes beside the SRAM
-pins. The check is not yet met on a layout that has landed (below).
+pins. The check was not met on the layouts of these runs (below); the
+antenna stage of runs 037 and 038 meets it (runs/037-record.rst).
 
 Runs
 ----

@@ -58,3 +58,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,std_cell_
 035a,2026-12-29,6e5efaa,record,0.557,0.000,0.054,0,0,4324446,1054992,,macro diodes (4bb6f2c; resumed at 6e5efaa from the routed rounds) in a copy of run 034's build; SIGNOFF PASS 29 checks with lock; figures written to runs/signoff.csv; filled setup +0.457 hold +0.023; 0 data pins over with fill; antenna check fails: 2 fw2 gates at 205.7 and 222.2 (Metal4 jumpers between pin and diode); clock-slew stopped on a diode on a clock net and passed when run again with 2769980's walk (slowest 0.211 ns with fill); 1516 diodes; scan 5597
 035b,2026-12-29,6e5efaa,record,0.511,0.000,0.054,0,0,4324446,1054992,,revision B of 035a: SIGNOFF PASS 30 checks with lock; 0 of 150 cells changed; filled setup +0.360 hold +0.022; density pass; XOR empty on 12 layers; antenna check fails on the same 2 gates
 036a,2026-12-30,eb9447f,record,0.606,0.000,0.052,0,,4324446,1055472,,antenna repair by diodes only (216 diodes no jumpers) in a copy of run 034's build; 1645 diodes; clock pins slowest 0.197 ns; SIGNOFF PASS rim 29 and rim_revb 30 checks with lock; antenna check fails on both revisions: 1 fw2 gate (A_BIST_ADDR[1]) at 205.7 on Metal3 (Metal4 stub from detailed routing between trunk and diode); filled timing and clock slew not read
+037a,2026-12-30,19701ad,final,0.608,0.000,0.052,0,,4324446,,,trial of the antenna stage (flow/antenna_eco.tcl) in a copy of run 036's build from its closure; first attempt at c56c91d stopped after its detailed route (buffer looked up by name); 3 SRAM pins buffered; antenna check of revision A's filled GDS: 0 items (ANTENNA PASS); no sign-off run
+038a,2026-12-30,28fc112,record,0.608,0.000,0.052,0,0,4324446,1055540,,make signoff SIGNOFF_FLAGS=--record in a fresh clone with an empty build (6 threads; started at c56c91d and took 19701ad and 28fc112 before the antenna stage); stages to closure reproduce run 036; antenna stage buffered 3 SRAM pins (205.6/169.8/162.2) and left none over 150; 1650 diodes; SIGNOFF PASS 29 checks with lock; figures written to runs/signoff.csv; filled setup +0.494 hold +0.031; clock pins slowest 0.206 ns with fill; antenna check 0 items (ANTENNA PASS); utilization 52.3%; scan 5597
+038b,2026-12-30,28fc112,record,0.347,0.000,0.052,0,0,4324446,1055540,,revision B of 038a: SIGNOFF PASS 30 checks with lock; 0 of 150 cells changed; ECO output 0 SRAM pins over 150; filled setup +0.222 hold +0.031; clock pins slowest 0.206 ns with fill; density pass; XOR empty on 12 layers; antenna check 0 items (ANTENNA PASS)

@@ -8,7 +8,7 @@ programmed threshold, and runs a 256-point Doppler FFT on each channel. It is
 one flat block in IHP SG13G2 with eight SRAM macros, a 120 MHz datapath clock
 and an AHB-Lite register file on a 100 MHz clock.
 
-![Revision A of run 035 with its fill: Metal3 fill in beige under the cells, registers in red, other cells in blue, macros in green, TopMetal1 straps in orange](runs/035-final.png)
+![Revision A of run 038 with its fill: Metal3 fill in beige under the cells, registers in red, other cells in blue, macros in green, TopMetal1 straps in orange](runs/038-final.png)
 
 Two revisions ship. Revision A passes both samples of a chirp-buffer word
 with an uncorrectable error to the projection; revision B zeroes them. Both
@@ -20,51 +20,50 @@ every base-layer mask.
 
 ## Current layout
 
-The current layout adds antenna diodes beside the SRAM pins to the layout
-of the copy token (doc/spec.rst, sections 6.4 and 6.6). It is run 035,
-`make signoff SIGNOFF_FLAGS=--record` in a fresh clone made where `signoff
-lock` finds the locked limits, on 6 threads, in a copy of run 034's build
-(`make final` at 89d97ab from an empty `build/`, whose stages up to the
-clock tree have the same inputs), started at 4bb6f2c and again at 6e5efaa
-from the routed rounds (runs/035-record.rst); its clock-slew check was
-run again in the same build with the walk of 2769980. Each SRAM input pin and each
+The current layout is run 038 (runs/037-record.rst): `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone with an empty `build/`, made where
+`signoff lock` finds the locked limits, on 6 threads, started at c56c91d;
+the clone took 19701ad and 28fc112 before its run reached the antenna
+stage, and the files of the stages before it are the same at all three
+commits, so its layout is that of 28fc112. Each SRAM input pin and each
 flip-flop input that an SRAM output drives has a diode beside it (or, for a
-tied pin, its own tie cell), and `make antenna-check` runs the kit's
+tied pin, its own tie cell). After the closure, the antenna stage takes the
+antenna deck's ratio of every SRAM pin from the routed wires and gives each
+pin over 150 a buffer of its own beside the pin (doc/spec.rst, section
+6.4); in run 038 it buffered three. `make antenna-check` runs the kit's
 antenna deck on each filled GDS with a driver or diode counted only from
 the metal that joins it.
 
 Both sign-off runs ended SIGNOFF PASS with the lock compared: `SIGNOFF
-PASS rim: 29 passed` (runs/035-signoff-rim.txt) and `SIGNOFF PASS
-rim_revb: 30 passed` (runs/035-signoff-rim_revb.txt), with drc running
-the kit's 862 rules on each filled GDS. The project's antenna check fails
-on both layouts, so the layout is not closed (Open). Figures are from run
-035 at commit 6e5efaa and are listed below.
+PASS rim: 29 passed` (runs/038-signoff-rim.txt) and `SIGNOFF PASS
+rim_revb: 30 passed` (runs/038-signoff-rim_revb.txt), with drc running
+the kit's 862 rules on each filled GDS, and `make signoff` exited 0 with
+every project check passing. Figures are from run 038 at commit 28fc112.
 
-| Target | Limit | Revision A (run 035) | Revision B (run 035) | Source |
+| Target | Limit | Revision A (run 038) | Revision B (run 038) | Source |
 |---|---|---|---|---|
 | Sustained rate; latency | one bin per 4,400 cycles; constant, at most 6,500 cycles | 4,400; 5,648, spread 0 | 4,400; 5,648, spread 0 | sign-off `bench` |
-| Setup, all corners, func and shift, no fill | 0 ns or better | +0.557 ns (slow, func) | +0.511 ns | sign-off `slack` |
-| Hold, all corners, both modes, no fill | 0 ns or better | +0.054 ns (fast) | +0.054 ns | sign-off `slack` |
-| Setup with fill, slow, func | 0 ns or better | +0.457 ns | +0.360 ns | `make filled-timing` |
-| Hold with fill, fast, func and shift | 0 ns or better | +0.023 ns | +0.022 ns | `make filled-timing` |
+| Setup, all corners, func and shift, no fill | 0 ns or better | +0.608 ns (slow, func) | +0.347 ns | sign-off `slack` |
+| Hold, all corners, both modes, no fill | 0 ns or better | +0.053 ns (fast) | +0.052 ns | sign-off `slack` |
+| Setup with fill, slow, func | 0 ns or better | +0.494 ns | +0.222 ns | `make filled-timing` |
+| Hold with fill, fast, func and shift | 0 ns or better | +0.031 ns | +0.031 ns | `make filled-timing` |
 | Data pins over 1.0 ns, with fill, every corner | 0 | 0 | 0 | `make filled-timing` |
 | Data pins over 1.0 ns without fill, every corner | 0 | 0 | 0 | sign-off `electrical` |
-| Clock pins over 0.25 ns, with fill, every corner and mode | 0 | 0 of 8,969 (slowest 0.211 ns at slow) | 0 of 8,969 (0.211 ns) | `make clock-slew`, run again at 2769980 |
-| SRAM clock lead with fill, slow; macro hold at fast | 0.70 to 1.30 ns; 0 ns or better | 0.896 to 0.990 ns; +0.146 ns | 0.896 to 0.990 ns; +0.146 ns | `make filled-timing` |
-| Antenna ratio, protection from the joining metal, SRAMs' own layout included | 200 (rule Ant.b) | **2 gates over: 205.7 and 222.2 (fails)** | **the same 2 gates (fails)** | `make antenna-check`, `antenna-check-revb` |
+| Clock pins over 0.25 ns, with fill, every corner and mode | 0 | 0 of 8,969 (slowest 0.206 ns at slow) | 0 of 8,969 (0.206 ns) | `make clock-slew` |
+| SRAM clock lead with fill, slow; macro hold at fast | 0.70 to 1.30 ns; 0 ns or better | 0.905 to 0.996 ns; +0.149 ns | 0.905 to 0.995 ns; +0.149 ns | `make filled-timing` |
+| Antenna ratio, protection from the joining metal, SRAMs' own layout included | 200 (rule Ant.b) | 0 items | 0 items | `make antenna-check`, `antenna-check-revb` |
 | Activ, Metal1 to Metal5 and TopMetal1 density | the kit's rules | pass | pass | `make density-check`, `density-check-revb` |
 | Front-end layers of A and B, fill included | identical | | XOR empty on 12 layers | `make gds-xor` |
 | DRC and LVS on the filled GDS | clean, no waiver | 0 violations with the kit's 862 rules; LVS clean | the same | sign-off `drc`, `lvs` |
 | Frozen layout (revision B) | base layers, placement, clock tree, ports, pins, pin order, outline | | pass | sign-off `frozen` |
 | ECO cells added, moved, resized or removed | at most 150 | | 0 | sign-off `frozen`, `goals` |
 | Scan | 8 chains, shift through every chain | 5,597 flip-flops shifted | 5,597 | `scan_shift_sim.py` |
-| Utilization | 52% within 1 point | 52.2% | | `make floorplan-final-check` |
-| Power, workload; static drop | none; at most 3% | 59.93 mW; 0.090% | 59.94 mW; 0.090% | sign-off `power`, `ir` |
+| Utilization | 52% within 1 point | 52.3% | | `make floorplan-final-check` |
+| Power, workload; static drop | none; at most 3% | 59.94 mW; 0.091% | 59.95 mW; 0.091% | sign-off `power`, `ir` |
 | Cells | about 31,000 (estimate) | 60,418 after synthesis | 60,799 after synthesis | sign-off `size` |
 
-Run 036, the same command with antenna repair by diodes alone (eb9447f),
-is not the current layout: its antenna check fails too (Open), and its
-figures are in runs/035-record.rst.
+Runs 035 and 036 (runs/035-record.rst), the layouts before the antenna
+stage, failed the antenna check on two and one fw2 SRAM gates.
 
 The layout of runs 029 and 030 (commit 2e3ed27, runs/029-record.rst), the
 last with every project check passing, predates the copy token and the
@@ -105,26 +104,19 @@ revision A's with eco/rim_projection.patch.
 
 Open:
 
-- The current layout is not closed. In run 035 the project's antenna
-  check fails on both revisions: two gates of fw2's SRAM, on the pins
-  `A_BIST_ADDR[1]` and `A_BIST_ADDR[7]`, read 205.7 and 222.2 on Metal3
-  against 200, because a Metal4 jumper that `repair_antennas` inserted
-  after global routing parts each pin from its diode (runs/035-record.rst).
-  Run 036 repairs by diodes alone (eb9447f): both its revisions leave one
-  of the two, `A_BIST_ADDR[1]` at 205.7 on Metal3, where detailed routing
-  joins the pin's Metal3 trunk to the diode through a Metal4 stub. The
-  next step is an ECO stage on the routed database that reroutes, or gives
-  a second diode joined below Metal3 to, each net that the check lists;
-  it has not been written.
 - No release run is made of the current layout.
 - Sign-off's `electrical` does not apply the SDC's `-clock_path` limit to
   clock pins (OpenSTA's check leaves them out). signoff/pending holds it as
   a `tool:` row under the project key `electrical-clock-path`, and the
-  clock-slew check stands in.
-- Hold at fast keeps little of the repair's 0.05 ns margin: +0.023 ns
-  with fill in run 035.
+  clock-slew check stands in. Tried again on run 038 with the limit
+  lowered to 0.19 ns, under its slowest clock pin of 0.197 ns: 0 pins over.
+- Hold at fast keeps little of the repair's 0.05 ns margin: +0.031 ns
+  with fill in run 038.
+- Revision B's setup with fill, +0.222 ns in run 038 on the path through
+  the spare gates that its ECO rewires, is 0.138 ns below run 035's on the
+  same path, and the cause was not traced.
 - Two mutants survive the block's bench, which sign-off's `mutants` check
-  runs (29 of 30 caught, 19 of 20 in control logic, run 035): `settle_count[1]`
+  runs (29 of 30 caught, 19 of 20 in control logic, run 038): `settle_count[1]`
   stuck at 1 and `round_end` stuck at 1 in the load of FRAMING_COUNT. The
   unit benches catch both (verification plan, section 3.1).
 - Fill is timed as grounded wires, an upper bound for floating fill, and
