@@ -153,8 +153,8 @@ antenna check's self-test, `signoff run --early` on the placed database, and the
 with their self-tests, four at a time: a scan shift simulation through all
 8 chains of the placed netlist, a four-state simulation in which no control
 output is unknown after reset, and the spare cell check. With the two halves
-side by side, `.ci/run` took 11.4 minutes (exit 0) in a clean clone with
-an empty HOME at commit 5ae6214.
+side by side, `.ci/run` took 13.7 minutes (exit 0) in a clean clone with
+an empty HOME at commit 22b51ce.
 
 Other targets:
 
